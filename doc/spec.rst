@@ -1,0 +1,717 @@
+Massif-TLRX specification
+=========================
+
+Massif-TLRX is the receive path of a PCIe 6.0 x4 controller in flit mode. It is
+one flat block, ``massif_tlrx``, implemented in ASAP7 at a core clock of
+1.0 GHz. Four lanes arrive over the PIPE SerDes-architecture interface, 64 bits
+per cycle on each lane's recovered clock. The block aligns and descrambles each
+lane, removes SKP ordered sets, deskews the lanes into 256-bit beats on
+``core_clk``, checks and corrects 256-byte flits, unpacks TLPs into shared
+header and payload pools, keeps the PCIe ordering rules, and sends verified
+TLPs out on a 256-bit AXI4-Stream port. Ack/Nak, the link partner's DLLP
+information and returned credits go to the transmit block. Registers are
+reached over APB4 on their own clock.
+
+One flit is 256 bytes, carried as 64 bytes on each lane, so it takes 8 lane
+words per lane and 8 beats on ``core_clk``. The block takes one flit every 8
+core cycles, sustained.
+
+Ports and registers are listed in the Massif-TLRX interface document. This
+document gives the behaviour behind them.
+
+Clocks, resets and modes
+------------------------
+
+=================  ================  ===============  ===============  ====================================================
+clock              source            period (func)    period (shift)   contents
+=================  ================  ===============  ===============  ====================================================
+``rx0_clk`` ..     PHY, one a lane   1.0 ns           10 ns            lane receiver i, write side of lane buffer i
+``rx3_clk``
+``core_clk``       chip              1.0 ns           10 ns            deskew, flit checker, unpacker, pool manager, egress,
+                                                                       core registers
+``apb_clk``        chip              10 ns            10 ns            APB4 register block
+=================  ================  ===============  ===============  ====================================================
+
+The six clocks are asynchronous to each other. The lane clocks may differ from
+``core_clk`` by up to 600 ppm in either direction.
+
+Each domain has its own active-low reset port. The reset is asserted
+asynchronously and released through a two-flop reset synchronizer
+(``tlrx_reset_sync``) in its domain. Every other flop has a synchronous reset
+taken from that synchronizer, because no ASAP7 scan flop has an asynchronous
+reset. A reset must be held for at least 8 cycles of its own clock, and the
+clock must run during reset.
+
+A reset of ``core_clk`` also resets the write side of every lane buffer. Each
+lane receiver holds its own synchronizer of ``core_rst_n``, and its write side
+is in reset while either its own reset or that synchronized core reset is
+asserted. Both pointers of a lane buffer then restart together after a reset
+of either side.
+
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds
+both at 1, runs all six clocks at 100 MHz from the tester, opens every clock
+gate, and takes each domain's reset straight from its port. Scan chains stay
+inside one clock domain, so no chain needs a lockup latch.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ====================================================================
+reset       effect
+==========  ====================================================================
+lane i      Lane receiver i loses bit lock and descrambler state, and its write
+            pointer is held at 0. The deskew sees the lane in reset through a
+            synchronizer, holds that lane's read pointer at 0, ignores its
+            synchronized write pointer and drops alignment. No beat is made
+            until the lane is out of reset, has found bit lock again, and the
+            next SKP ordered set has aligned all four lanes. A flit cut by the
+            reset is incomplete and counts as a bad flit (Nak).
+core        Every core unit returns to its reset state: the flit buffer is
+            empty, the expected sequence number is 1, the pools hold no TLP,
+            every free list is full, credit totals are 0. Each lane's write
+            side is reset too, as above. The AXI4-Stream port holds
+            ``m_axis_tvalid`` low and every ``tx_`` valid low while the core is
+            in reset. The APB side sees the reset as described under
+            Crossings, and ends an access to a core register with
+            ``apb_pslverr``.
+apb         The APB side returns to idle with ``apb_pready`` low and its
+            handshake request low. The core registers keep their values, and
+            the core side drops its acknowledge when it sees the request low.
+==========  ====================================================================
+
+After each reset ends, the logic behind a port accepts a transfer in the first
+cycle that the table above allows. No port accepts a transfer while the logic
+behind it is in reset.
+
+Lane format
+-----------
+
+Word and bit order
+~~~~~~~~~~~~~~~~~~
+
+Bit 0 of ``rx<i>_data`` is the first bit on the wire. A word is written
+``w[63:0]`` and its byte k is ``w[8k+7:8k]``. The PHY gives words with no block
+alignment, so a lane word can start at any bit of the transmitted stream. The
+lane receiver finds the word boundary from SKP ordered sets (bit alignment).
+A word is taken when ``rx<i>_valid`` is 1. While ``rx<i>_valid`` is 0 the word
+is ignored and the lane's state is kept.
+
+Ordered sets
+~~~~~~~~~~~~
+
+The link partner inserts a SKP ordered set (SKP OS) between flits, at least
+once every 256 flits. An ordered set is not scrambled. It consists of 1 to 4
+SKP words followed by one SKP_END word. Retimers may add or remove SKP words,
+so the count differs from lane to lane and from set to set.
+
+===========  =========================================================
+word         value
+===========  =========================================================
+SKP          ``64'h1E3C_5A78_96B4_D2F0``
+SKP_END      bytes 0 and 1 are ``8'hE1``, bytes 2 to 4 carry the
+             descrambler seed ``s[22:0]`` as ``{1'b0, s[22:16], s[15:8],
+             s[7:0]}`` (byte 2 holds ``s[7:0]``), bytes 5 to 7 are ``8'hE1``
+===========  =========================================================
+
+No rotation of the SKP word by 1 to 63 bits equals the SKP word, so one SKP
+word gives a unique bit alignment.
+
+Bit alignment
+~~~~~~~~~~~~~
+
+After reset the lane receiver searches every 128-bit window ``{cur, prev}`` of
+two successive raw words for the SKP word at each bit offset ``o`` from 0 to
+63, where the candidate is ``({cur, prev} >> o)[63:0]``. At the first match it
+locks to ``o`` and from then on forms each aligned word with that offset. The
+lock is held until the lane is reset. An aligned word equal to SKP is a SKP
+word. An aligned word whose bytes 0, 1, 5, 6 and 7 are ``8'hE1`` and whose byte
+4 bit 7 is 0 is a SKP_END word. Every other aligned word is a data word.
+
+Descrambling
+~~~~~~~~~~~~
+
+Data words are scrambled with a 23-bit LFSR of the polynomial
+x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. With the state ``s[22:0]``, each
+step gives the output bit ``s[22]`` and moves to
+``{s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^ s[1]}``. Bit k of a data word
+(k from 0 to 63) is XORed with the output of step k, so a data word takes 64
+steps. Ordered-set words take no step. Each SKP_END word loads the state with
+its seed, which applies to the first data word after it. Data words before the
+first SKP_END after bit lock are discarded.
+
+Lane words after the SKP OS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flit starts with the first data word after a SKP_END, and flits follow back
+to back until the next SKP OS. The lane receiver counts data words modulo 8
+from the SKP_END, and tags the word with count 0 as the first word of a flit.
+
+The lane receiver writes data words and SKP_END words into its lane buffer and
+drops SKP words. Only the last word of each SKP OS (SKP_END) reaches the core,
+so both pointers of the lane buffer always move by one, and the write rate can
+never exceed the read rate even when the lane clock is the faster one. Each
+lane buffer entry has a 2-bit tag:
+
+=====  =================================
+tag    word
+=====  =================================
+0      data word
+1      data word, first word of a flit
+2      SKP_END
+=====  =================================
+
+Lane receiver pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====  =============================================================
+edge   stage
+=====  =============================================================
+r0     input register captures ``rx<i>_data`` and ``rx<i>_valid``
+r1     aligned word register (offset search and barrel shift)
+r2     descrambled word, its tag and the write enable registered
+r3     lane buffer write, write pointer and its Gray code registered
+=====  =============================================================
+
+The Gray write pointer passes two synchronizer flops in ``core_clk``. With the
+lane clocks in phase with ``core_clk`` and the lanes aligned, the core reads a
+lane word at the sixth ``core_clk`` edge after the edge r0 that captured it at
+the pins. The bench subtracts these 6 cycles when it measures latency.
+
+Deskew
+~~~~~~
+
+The deskew reads the four lane buffers in lockstep. It reads when every lane
+buffer holds a word (by the synchronized write pointers) and the lanes are
+aligned. It looks at the head tags, which stand in flops beside each buffer and
+are read only behind the synchronized write pointer.
+
+* If every head is SKP_END, all four are read and discarded, and the lanes are
+  aligned. The next read gives beat 0 of a flit.
+* If some heads are SKP_END and others are not, the lanes are misaligned. The
+  lanes whose head is not SKP_END are read and discarded until every head is
+  SKP_END. Alignment after reset, after a lane reset and after a lane slip is
+  found this way.
+* Otherwise all four are read and form a beat.
+
+A beat is the four lane words with beat byte ``4k + l`` equal to byte k of lane
+l's word, so beat w of a flit holds flit bytes ``32w`` to ``32w + 31``. The
+deskew counts beats from 0 to 7 after each SKP_END. A beat whose lane-0 tag
+disagrees with that count, or whose four tags disagree, is still passed on,
+and the flit fails its CRC.
+
+Flit format
+-----------
+
+=============  ========  ==================================================
+flit bytes     size      contents
+=============  ========  ==================================================
+0 to 235       236       TLP bytes (59 DW)
+236 to 241     6         DLP
+242 to 249     8         CRC-64 over bytes 0 to 241
+250 to 255     6         FEC check bytes, two for each of three interleaves
+=============  ========  ==================================================
+
+Beats 0 to 6 carry 8 TLP DW each. Beat 7 carries TLP DW 56 to 58, the DLP, the
+CRC and the FEC bytes.
+
+DLP
+~~~
+
+=========  =======================================================================
+DLP byte   contents
+=========  =======================================================================
+0          bits 7:6 flit type (1 payload flit, any other value idle flit),
+           bits 1:0 sequence number bits 9:8
+1          sequence number bits 7:0
+2          DLLP type: 8'h01 Ack, 8'h02 Nak, 8'h10 FC update posted, 8'h11 FC
+           update non-posted, 8'h12 FC update completion, anything else none
+3 to 5     Ack or Nak: byte 3 sequence bits 7:0, byte 4 bits 1:0 sequence bits 9:8.
+           FC update: byte 3 header credits, byte 4 data credits bits 7:0,
+           byte 5 bits 3:0 data credits bits 11:8
+=========  =======================================================================
+
+Only a payload flit carries a sequence number. An idle flit's TLP bytes are all
+zero (NOP), it carries no TLP, and its sequence number is not checked.
+
+CRC
+~~~
+
+The CRC register is 64 bits wide and starts at all ones. The bits of bytes 0
+to 241 enter in order, byte 0 first and bit 0 of each byte first. For each bit
+``b``: ``f = crc[63] ^ b`` and ``crc = (crc << 1) ^ (f ? 64'h42F0_E1EB_A9EA_3693
+: 0)``. The result is sent with no final inversion, byte 242 + k holding
+``crc[8k+7:8k]``.
+
+FEC
+~~~
+
+Flit byte j belongs to interleave ``j mod 3`` at symbol position ``p = j div
+3``. Each interleave is a Reed-Solomon code over GF(2^8) with the field
+polynomial x^8 + x^4 + x^3 + x^2 + 1 and alpha = ``8'h02``. Its syndromes are
+``S0 = XOR of c_p`` and ``S1 = XOR of c_p * alpha^p`` over its symbols. The
+transmitter sets the two check bytes of each interleave (bytes 250 to 255, two
+in each interleave) so that both syndromes are 0.
+
+An interleave with ``S0 = 0`` and ``S1 = 0`` is clean. With both non-zero, the
+error is taken as the value ``S0`` at position ``p = log(S1 / S0)``, and the
+correction is applied when that position lies in the interleave, that is
+``3p + t < 256`` for interleave t. Any other case, one syndrome zero and the
+other not or a position outside the interleave, is uncorrectable, and the flit
+is bad. A flit with two or more errors in one interleave can be miscorrected.
+The CRC over the corrected bytes then catches it.
+
+TLP format
+----------
+
+TLPs are packed into the TLP bytes of payload flits, DW aligned, with no
+framing symbols. A TLP may straddle flits. A TLP never spans an idle flit.
+Between TLPs, a DW whose type byte is ``8'h00`` is a NOP and is skipped.
+
+Header DW 0 of a TLP or prefix:
+
+==========  ==========================================
+bits        field
+==========  ==========================================
+7:0         type
+15:13       TC
+12:8        OHC
+23:21       TS
+20:18       Attr
+17:16       Length bits 9:8
+31:24       Length bits 7:0
+==========  ==========================================
+
+Length is in DW, and 0 means 1024. Type bit 7 marks a prefix of 1 DW. For any
+other type, type bit 6 marks a TLP with data and type bit 5 a header base of 4
+DW (3 DW otherwise). The header is the prefixes, the base and one OHC DW for
+each set bit of ``OHC[2:0]``, in that order. A TLP with data carries Length DW
+of payload after its header.
+
+=========  ============================  ========  ======  ==========
+type       TLP                           base DW   data    class
+=========  ============================  ========  ======  ==========
+8'h03      memory read, 32-bit address   3         no      NP
+8'h20      memory read, 64-bit address   4         no      NP
+8'h4C      atomic FetchAdd               3         yes     NP
+8'h40      memory write, 32-bit address  3         yes     P
+8'h60      memory write, 64-bit address  4         yes     P
+8'h30      message                       4         no      P
+8'h70      message with data             4         yes     P
+8'h0A      completion                    3         no      Cpl
+8'h4A      completion with data          3         yes     Cpl
+8'h8D      local prefix                  1         n/a     n/a
+=========  ============================  ========  ======  ==========
+
+Malformed TLPs
+~~~~~~~~~~~~~~
+
+A TLP is malformed when:
+
+1. its type is not in the table above,
+2. ``OHC[4:3]`` is not 0,
+3. its header (prefixes, base and OHC) is longer than 8 DW,
+4. it carries data and its Length exceeds the maximum payload size in
+   ``CONTROL.MPS`` (128, 256 or 512 bytes).
+
+A malformed TLP is framed like any other by the bits above and its Length, and
+then discarded. It takes no header slot and no payload block, returns no
+credit, and is counted in ``CNT_MALFORMED`` when its flit is committed.
+
+Units and pipeline
+------------------
+
+=========================  ===========  ====================================================
+unit (instance)            clock        function
+=========================  ===========  ====================================================
+``tlrx_lane_receiver``     ``rx<i>``    input register, bit alignment, descrambler, ordered
+(``u_lane0`` .. ``3``)                  sets, tags, lane buffer write side, Gray write pointer
+``tlrx_deskew``            core         lane buffer reads, SKP_END removal, lane alignment,
+(``u_deskew``)                          256-bit beats with their beat index
+``tlrx_flit_checker``      core         CRC and syndromes, flit buffer, in-order results,
+(``u_flit_checker``)                    correction, sequence check, Ack/Nak, DLP decode,
+                                        feed of the unpacker, commit and rollback
+``tlrx_unpacker``          core         TLP framing across flits, header decode, malformed
+(``u_unpacker``)                        checks, payload realignment, pool writes
+``tlrx_pool_manager``      core         header and payload pools, free lists, checkpoints,
+(``u_pool_manager``)                    ordering queues, credits, AXI4-Stream egress
+``tlrx_core_registers``    core         core side of the register map, event counters
+(``u_core_registers``)
+``tlrx_apb_registers``     ``apb_clk``  APB4 slave, handshake into the core, ``apb_irq``
+(``u_apb``)
+=========================  ===========  ====================================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``tlrx_sram_64x64``, ``tlrx_sram_128x64``, ``tlrx_clock_gate`` (an
+``ICGx1_ASAP7_75t_R`` with its test enable on ``test_mode``), ``tlrx_sync``
+(two flops) and ``tlrx_reset_sync``.
+
+Speculative unpacking
+~~~~~~~~~~~~~~~~~~~~~
+
+The unpacker consumes a flit's beats as they arrive, before the flit's result
+is known, and writes both pools at once. The pools hold those writes as
+uncommitted until the flit's result is final. Results become final strictly in
+flit order.
+
+* A flit with zero syndromes is final two cycles after its beat 7, when every
+  earlier flit is final, with its CRC and sequence number as received.
+* A flit with a non-zero syndrome is re-read from the flit buffer with the
+  correction applied, and its CRC is computed again over the corrected bytes.
+  It is final only then, so the sequence check, Ack, DLP outputs and commit of
+  every later flit wait for it.
+
+The final result of a flit is one of:
+
+==============  ==========================================================  ==============
+result          condition                                                   pools
+==============  ==========================================================  ==============
+accept          payload flit, CRC good, sequence number equal to expected   commit
+idle            idle flit, CRC good                                         commit
+duplicate       payload flit, CRC good, (expected - seq) mod 1024 in 1..511 rollback
+gap             payload flit, CRC good, any other sequence number           rollback
+bad             CRC bad after correction, uncorrectable syndrome, an        rollback
+                incomplete flit, or a flit dropped for a full flit buffer
+==============  ==========================================================  ==============
+
+Every flit keeps a checkpoint, taken when the unpacker has finished its beat 7:
+both payload free-list heads, the header free-list head, the three ordering
+queue tails and the unpacker's framing state, in a queue of 8 entries, one for
+each flit buffer slot. Commit and rollback are applied in flit order, each only
+when every earlier flit is committed.
+
+* Commit of flit N makes N's checkpoint the committed state. It waits until
+  N's result is final and the unpacker has finished N.
+* Rollback returns the pools and the unpacker to the committed state, which
+  discards the writes of N and of every later flit. After a correction the
+  unpacker reads N again from the flit buffer with the correction applied.
+  After any other rollback it continues with flit N+1, from the flit buffer,
+  with the framing state of the start of N. This holds for every dropped flit,
+  duplicates and idle-flit errors included.
+
+The unpacker falls behind the line after a rollback, after a beat with more
+TLP starts than ``TLP_SLOTS``, or while it holds (below), and then reads from
+the flit buffer. It catches up during SKP_END cycles and idle flits, because an
+idle flit that is read back from the flit buffer after its result is known is
+fed to the unpacker as one beat. A flit whose beat 0 arrives while all 8 flit
+buffer slots are in use is not stored, and its result is bad, so the link
+partner replays it.
+
+The unpacker holds, and continues from the flit buffer when the hold ends,
+while:
+
+* a TLP needs a payload block and no free list can give one,
+* a TLP needs a header slot and the header free list is empty,
+* the beat needs more blocks from one payload free list, or more entries of a
+  write queue, than are available in that cycle,
+* the header write queue cannot take the beat's headers.
+
+A hold never stops a result from becoming final, and a rollback ends it. The
+credit rules keep every accepted flit within the pools, so a hold on an
+accepted flit ends once egress frees space.
+
+Sequence numbers and Ack/Nak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The expected sequence number is 1 after reset and advances modulo 1024 with
+each accepted flit. Each result sends at most one event to the transmit block
+on ``tx_ack_*``:
+
+=============  ======================================================================
+result         ``tx_ack_*``
+=============  ======================================================================
+accept         Ack with the flit's sequence number, and the Nak state is cleared
+duplicate      Ack with the last accepted sequence number (expected - 1)
+gap, bad       Nak with the last accepted sequence number, unless a Nak was sent
+               since the last accepted flit
+idle           none
+=============  ======================================================================
+
+For every flit whose CRC is good after correction, whatever its result, the
+DLP's DLLP is decoded in flit order: an Ack or Nak pulses ``tx_rack_*`` and an
+FC update pulses ``tx_fc_*``.
+
+Latency
+~~~~~~~
+
+Cycle 0 is the ``core_clk`` edge at which the lane buffers take the read
+address of a flit's last lane words. For a flit holding one header-only TLP,
+with no other traffic and no backpressure, the header reaches
+``m_axis_tuser`` with ``m_axis_tvalid`` high at edge 7. The limit is 13.
+
+=====  ================================================================
+edge   stage
+=====  ================================================================
+1      lane buffer data into the deskew output register
+2      beat register in the flit checker, first half of the CRC and
+       syndrome trees
+3      CRC and syndrome accumulators complete
+4      result register (CRC equal, syndromes zero, sequence number)
+5      commit applied in the pool manager
+6      egress choice registered, header pool read address taken
+7      header in the egress output register, ``m_axis_tvalid`` high
+=====  ================================================================
+
+Memories
+--------
+
+==============  ===============================  ==========================================  ===============
+memory          macros                           organization                                clocks
+==============  ===============================  ==========================================  ===============
+lane buffer i   1 ``fakeregfile_64x64``          64 lane words, 7-bit Gray pointers,         ``rx<i>_clk`` /
+                                                 a tag array of 64 x 2 flops beside it       ``core_clk``
+flit buffer     4 ``fakeregfile_64x64``          64 beats of 256 bits, 8 slots of one flit   ``core_clk``
+header pool     4 ``fakeregfile_64x64``          two banks of 64 rows x 128 bits             ``core_clk``
+payload pool    8 ``fakeregfile_128x64``         two banks of 128 rows x 256 bits,           ``core_clk``
+                                                 256 blocks of 32 bytes
+==============  ===============================  ==========================================  ===============
+
+Every macro write is a whole word, so ``wmask_in`` is tied high. A macro takes
+its read address at the ``rclk`` edge and gives the data 0.218 ns later, read
+into a register at the next edge. The macros have a typical timing view only.
+
+Header pool
+~~~~~~~~~~~
+
+Header slot s keeps DW 0 to 3 in row s of one bank and DW 4 to 7 in row s of
+the other. A flop for each slot records which bank holds DW 0 to 3. A header of
+up to 4 DW goes into whichever bank the other header of that cycle does not
+use, so two short headers are written in every cycle whatever their slot
+numbers. A longer header takes both banks. A header write queue of two entries
+holds what a cycle cannot write. Egress reads row s of both banks in one cycle.
+
+The header free list is a ring of 64 slot numbers.
+
+Payload pool
+~~~~~~~~~~~~
+
+Block b of bank k is row b of bank k, and its block number is ``128k + b``.
+Each bank takes one write per cycle, has its own free list, and has a write
+queue of three entries in front of it. A TLP's blocks alternate banks. Its
+first block comes from the bank that the previous TLP's last block is not in,
+so two TLPs that end in one beat write different banks. Where the preferred
+bank has no free block, the block comes from the other bank. A link table of
+256 x 8 flops chains each TLP's blocks. The payload is realigned so that byte
+0 of the payload is byte 0 of the TLP's first block, and a TLP of L bytes takes
+``ceil(L / 32)`` blocks.
+
+Each payload free list is a ring of 128 block numbers in flops with a head, a
+tail and a count. One pop and one push can happen in every cycle. The next free
+block is held in a register ahead of the pop, so the one-cycle loop holds only
+the pointer increments and the count. A rollback moves the head back to the
+committed head. The ring entries from the tail round to the committed head
+hold exactly the committed blocks in use, so a push never reaches an entry
+that an uncommitted TLP still holds. Only committed blocks are pushed.
+
+Credits
+~~~~~~~
+
+An endpoint advertises infinite completion credits. Completions therefore have
+a reserve of 32 header slots and 128 blocks (4 KB). The host interface keeps
+its outstanding read requests within that reserve, counting for each read the
+most completions and blocks that it can return.
+
+Posted and non-posted requests share the other 32 slots and 128 blocks,
+dedicated and shared credits together. A TLP of L bytes takes ``ceil(L/32)``
+blocks against ``ceil(L/16)`` data credits, so it wastes at most 16 bytes of a
+block. Its data credits C must satisfy ``16 C + 16 x 32 <= 4096``, so C is at
+most 224. The transmit block advertises these limits:
+
+================  =======  ======
+credit            header   data
+================  =======  ======
+posted            4        16
+non-posted        4        16
+shared (P, NP)    24       192
+completion        infinite infinite
+================  =======  ======
+
+When egress sends a posted or non-posted TLP, its header credit and its
+``ceil(L/16)`` data credits are added to the running totals ``tx_cred_*``
+(modulo 256 and 4096).
+
+Ordering and egress
+~~~~~~~~~~~~~~~~~~~
+
+Three ordering queues hold header slots of committed TLPs in arrival order. A
+posted TLP may pass non-posted requests and completions. A non-posted request
+or a completion never passes an earlier posted TLP. A completion may pass a
+non-posted request. Among the TLPs that may go, the oldest goes first. When
+``hif_np_ok`` is low, no non-posted request is chosen, and posted TLPs and
+completions keep flowing. At most 3 chosen non-posted TLPs lie between the
+choice and the port, so the sink's promise of room for 4 covers those already
+chosen when ``hif_np_ok`` falls.
+
+Each TLP leaves as a burst of beats with the header on ``m_axis_tuser`` of the
+first beat. Beat k carries payload bytes ``32k`` to ``32k + 31``,
+``m_axis_tkeep`` marks the valid bytes of the last beat, and ``m_axis_tlast``
+marks the last beat. A TLP without data leaves as one beat with
+``m_axis_tkeep`` all zero. The beats of one TLP are contiguous.
+
+=====================  ==========================================================
+``m_axis_tuser`` bits  contents
+=====================  ==========================================================
+255:0                  header DW 0 to 7, DW n in bits ``32n+31:32n``, unused DW 0
+258:256                header length in DW, minus 1
+260:259                class: 0 posted, 1 non-posted, 2 completion
+=====================  ==========================================================
+
+Every output toward AXI and the transmit block comes straight from a flop.
+``m_axis_tready`` feeds only a skid-buffer select and a few enables, and
+``hif_np_ok`` only the choice.
+
+Crossings
+---------
+
+Eight Gray buses cross, per lane the write pointer into ``core_clk`` and the
+read pointer into ``rx<i>_clk``. Each bit has a maximum delay of 0.6 ns from
+its source flop to the first synchronizer stage, and the bits of one bus lie
+within 150 ps of each other. The tag array is read only behind the synchronized
+write pointer. Each side ignores the other side's synchronized pointer while
+the other side's synchronized reset status is asserted, so the jump of a
+pointer to 0 is never sampled.
+
+APB requests reach the core through a four-phase handshake. The APB side
+raises its request with the address, write data and direction held, the core
+side performs the access and raises its acknowledge with the read data held,
+and both return to 0 before the next access. A reset of one side drives its own
+request or acknowledge to 0, and the other side waits until it sees that
+before the next transfer. A reset of the core sets a flag in the ``apb_clk``
+domain asynchronously, so a reset shorter than an ``apb_clk`` period is still
+seen. An access to a core register while that flag or the synchronized core
+reset is set, or when the core enters reset during the access, ends with
+``apb_pslverr`` and has no effect. After its reset the core serves a request
+only once it has seen the request low.
+
+Pipeline models
+---------------
+
+The Ack/Nak replay protocol and the core pipeline from result to commit,
+rollback, egress and credit return are model-checked before their RTL. The
+models and their findings are described in the section on protocol models.
+
+Unit interfaces
+---------------
+
+The units meet at the signals below, all on ``core_clk`` unless a clock is
+named. A valid and ready pair transfers when both are 1 at a clock edge.
+
+Lane receiver and deskew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane buffer macro of lane i stands inside ``u_lane<i>``, with its write
+port on ``rx<i>_clk`` and its read port on ``core_clk``.
+
+==================  ==========  =====  ==================================================
+signal              from        width  meaning
+==================  ==========  =====  ==================================================
+``wptr_gray``       lane        7      Gray write pointer, a flop on ``rx<i>_clk``
+``tags``            lane        128    tag array, entry e in bits ``2e+1:2e``, flops on
+                                       ``rx<i>_clk``
+``write_reset``     lane        1      write side in reset, a flop on ``rx<i>_clk``
+``locked``          lane        1      bit alignment found, a flop on ``rx<i>_clk``
+``rd_data``         lane        64     lane buffer read data, 0.218 ns after the read edge
+``rd_en``           deskew      1      read the lane buffer
+``rd_addr``         deskew      6      read address
+``rptr_gray``       deskew      7      Gray read pointer, a flop on ``core_clk``
+==================  ==========  =====  ==================================================
+
+The deskew synchronizes ``wptr_gray``, ``write_reset`` and ``locked`` of each
+lane (``u_wptr_sync<i>``, ``u_lane_reset_sync<i>``, ``u_locked_sync<i>``). The
+lane synchronizes ``rptr_gray`` (``u_rptr_sync``) and ``core_rst_n``
+(``u_core_reset_sync``). A lane word is dropped when the lane buffer is full.
+
+Deskew and flit checker
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  =========================================================
+signal              width  meaning
+==================  =====  =========================================================
+``dsk_valid``       1      a beat
+``dsk_data``        256    the beat
+``dsk_beat``        3      beat index in its flit
+``dsk_sync``        1      a SKP_END set was removed; a flit still incomplete is bad
+``dsk_aligned``     4      lane aligned, for the status register
+==================  =====  =========================================================
+
+Flit checker and unpacker
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flit checker feeds the unpacker from the line or from the flit buffer.
+
+==================  ==========  =====  ==================================================
+signal              from        width  meaning
+==================  ==========  =====  ==================================================
+``fd_valid``        checker     1      a beat for the unpacker
+``fd_data``         checker     256    the beat, correction applied where it is known
+``fd_beat``         checker     3      beat index
+``fd_slot``         checker     3      flit buffer slot of the flit
+``fd_ready``        unpacker    1      the unpacker takes the beat; straight from a flop
+``fc_commit``       checker     1      commit the flit in ``fc_commit_slot``
+``fc_commit_slot``  checker     3      slot to commit
+``fc_rollback``     checker     1      return to the committed state and flush
+==================  ==========  =====  ==================================================
+
+Beats of a flit are fed in order 0 to 7 and flits in order. An idle flit read
+back after its result is known is fed as beat 7 alone, with zero data. After
+``fc_rollback`` the next beat fed is beat 0 of the flit to restart from. In a
+cycle with ``fc_rollback`` the unpacker and the pool manager ignore every other
+input from each other and from the feed.
+
+Unpacker and pool manager
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unpacker gives up to four events in each cycle, in stream order (event 0
+first). A header event carries a complete header. A TLP with data is followed,
+in the same or later cycles, by its block events, the last one marked. A TLP
+without data is complete at its header event.
+
+========================  ==========  ==========  ======================================
+signal                    from        width       meaning
+========================  ==========  ==========  ======================================
+``up_event_valid``        unpacker    4           event e is present
+``up_event_header``       unpacker    4           1 header event, 0 block event
+``up_event_data``         unpacker    4 x 256     header DW n in bits ``32n+31:32n``, or
+                                                  the block's 32 payload bytes
+``up_event_dw``           unpacker    4 x 3       header length in DW, minus 1
+``up_event_class``        unpacker    4 x 2       0 posted, 1 non-posted, 2 completion
+``up_event_length``       unpacker    4 x 11      payload length in DW (0 without data)
+``up_event_last``         unpacker    4           last block of its TLP
+``up_flit_end``           unpacker    1           every event of the flit has been given
+``up_flit_slot``          unpacker    3           slot of that flit
+``pm_event_ready``        pool        1           the pool takes this cycle's events
+``pm_flit_done``          pool        1           checkpoint of ``pm_flit_done_slot`` taken
+``pm_flit_done_slot``     pool        3           its slot
+========================  ==========  ==========  ======================================
+
+The events of one cycle and ``up_flit_end`` are taken together. When
+``pm_event_ready`` is 0 the unpacker keeps them and holds. The flit checker
+commits or rolls back a flit only after ``pm_flit_done`` for it.
+
+Core registers
+~~~~~~~~~~~~~~
+
+==========================  ==============  =====  ====================================
+signal                      from            width  meaning
+==========================  ==============  =====  ====================================
+``ev_bad``                  checker         1      a flit's result was bad
+``ev_corrected``            checker         1      an accepted flit was corrected
+``ev_gap``                  checker         1      a result was gap
+``ev_duplicate``            checker         1      a result was duplicate
+``ev_overflow``             checker         1      a flit was dropped for a full buffer
+``ev_accept``               checker         1      a result was accept
+``expected_seq``            checker         10     expected sequence number
+``nak_pending``             checker         1      a Nak was sent since the last accept
+``up_malformed_valid``      unpacker        1      malformed TLPs of a committed flit
+``up_malformed_count``      unpacker        6      their number
+``pm_free_blocks0``         pool            8      free blocks of bank 0
+``pm_free_blocks1``         pool            8      free blocks of bank 1
+``pm_free_slots``           pool            7      free header slots
+``cr_mps``                  registers       2      ``CONTROL.MPS``
+==========================  ==============  =====  ====================================
+
+Between ``u_apb`` and ``u_core_registers`` the request side (``apb_req``,
+``apb_addr`` of 6 bits as the word index within the core space,
+``apb_write``, ``apb_wdata``, ``apb_strb``) is on ``apb_clk`` and held while
+``apb_req`` is 1, and the acknowledge side (``core_ack``, ``core_rdata``,
+``core_err``, ``core_irq``) is on ``core_clk``, with the data held while
+``core_ack`` is 1.

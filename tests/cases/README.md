@@ -1,0 +1,38 @@
+# Testbench cases
+
+Every folder here is made by the case generator of the reference model:
+
+    python3 tests/model/cases.py [NAME ...]
+
+The generator is seeded, so the command gives the same files again. Each file
+starts with a comment line naming the generator and the case. The testbench
+`tb/massif_tlrx_tb.sv` reads the folder named by `+test=NAME`.
+
+| file | one line holds |
+|---|---|
+| `lane0.hex` .. `lane3.hex` | one PHY word: bit 64 is `rx<i>_valid`, bits 63:0 are `rx<i>_data` |
+| `tlp.hex` | one expected TLP: bits 260:0 as on `m_axis_tuser`, 276:264 payload bytes, 303:288 arrival order, 311:304 core session |
+| `payload.hex` | one 32-byte payload block of the TLPs above, in their order |
+| `ack.hex` | one `tx_ack` event: bit 10 Nak, bits 9:0 sequence number |
+| `rack.hex` | one `tx_rack` event, as above |
+| `fc.hex` | one `tx_fc` event: bits 21:20 type, 19:12 header credits, 11:0 data credits |
+| `events.hex` | one bench action: bits 159:152 kind, 151:128 argument, and for each lane the PHY word index at which it applies |
+| `meta.hex` | counts, flags, expected counters and final state, lane clock offsets and the time limit |
+
+A session is the traffic between two resets of the core. The expected TLPs of
+a session are compared per class in order; TLPs of a session cut by a core
+reset may end early.
+
+| case | content |
+|---|---|
+| `latency` | one flit with one 3-DW read, lane clocks in phase with `core_clk` |
+| `workload` | 400 payload flits of writes, reads and completions, a 204-byte write and a doorbell in one beat every few flits, SKP ordered sets of 1 to 4 words |
+| `fec` | correctable and miscorrected flits back to back, uncorrectable errors, errors in DLP, CRC and check bytes, idle flits with errors, a gap and duplicates |
+| `np_ok` | `hif_np_ok` falling behind chosen reads, back-to-back 3-DW reads while it is low, random toggling |
+| `pools` | completion reserve and posted credits filled with the sink stalled, a replayed flit of writes, one payload bank running out |
+| `resets` | each lane, the core and the APB domain reset alone during traffic |
+| `registers` | counted events for every counter and interrupt, then a flit buffer overflow |
+| `ppm_fast`, `ppm_slow` | lanes 600 ppm fast and slow with lane skew; the slow case drops `rx<i>_valid` now and then and passes sequence number 1023 |
+| `malformed` | malformed TLPs of each rule, at every MPS, with random `m_axis_tready` |
+| `review` | eleven 5-DW reads in one flit, and TLPs across a flit whose Ack was lost |
+| `drift` | lanes 300 ppm fast for about 40 us with lane 3 starting 52 words late |

@@ -138,10 +138,12 @@ address    name              access  reset           fields
 =========  ================  ======  ==============  =============================================
 ``0x000``  ``ID``            RO      ``0x544C5258``  block identifier
 ``0x004``  ``RESET_STATUS``  RO/W1C  0               [0] core in reset (RO), [1] core reset seen
-                                                     since last cleared (W1C)
+                                                     since last cleared (W1C), set when the core
+                                                     enters reset while the APB side is out of
+                                                     its own reset
 ``0x100``  ``CONTROL``       RW      2               [1:0] MPS: 0 128 bytes, 1 256 bytes, 2 and 3
                                                      512 bytes
-``0x104``  ``LINK_STATUS``   RO      0               [3:0] lane aligned, [13:4] expected
+``0x104``  ``LINK_STATUS``   RO      ``0x010``       [3:0] lane aligned, [13:4] expected
                                                      sequence number, [14] Nak pending
 ``0x108``  ``IRQ_STATUS``    W1C     0               [0] bad flit, [1] corrected flit, [2] gap,
                                                      [3] duplicate, [4] flit buffer overflow,
@@ -159,7 +161,13 @@ address    name              access  reset           fields
                                                      free header slots (64)
 =========  ================  ======  ==============  =============================================
 
-Counters saturate at ``0xFFFF``. A write of any value clears a counter (RC).
+Counters saturate at ``0xFFFF``. A write that selects byte 0 or byte 1 clears
+a counter (RC), and a read leaves it unchanged. ``RESET_STATUS[0]`` reads 1
+from the start of a core reset until about four ``apb_clk`` cycles after it
+ends. A core reset that starts in the last three ``apb_clk`` cycles of an
+access, after the core has acknowledged it, can let the access end with OKAY,
+because of the synchronizer latency. The reset then undoes what the access
+wrote.
 ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both 1,
 and follows a change within 5 ``apb_clk`` cycles. ``LINK_STATUS`` and
 ``POOL_STATUS`` show the state of a few ``core_clk`` cycles before the read.

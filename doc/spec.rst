@@ -14,7 +14,10 @@ reached over APB4 on their own clock.
 
 One flit is 256 bytes, carried as 64 bytes on each lane, so it takes 8 lane
 words per lane and 8 beats on ``core_clk``. The block takes one flit every 8
-core cycles, sustained.
+core cycles, sustained. Throughput is measured as the core cycles per flit
+acknowledged to the transmit block, less the cycles that the lanes spent on
+ordered-set words, with the lane clocks at the frequency of ``core_clk``. Its
+limit is 8.0.
 
 Ports and registers are listed in the Massif-TLRX interface document. This
 document gives the behaviour behind them.
@@ -68,7 +71,8 @@ lane i      Lane receiver i loses bit lock and descrambler state, and its write
             reset is incomplete and counts as a bad flit (Nak).
 core        Every core unit returns to its reset state: the flit buffer is
             empty, the expected sequence number is 1, the pools hold no TLP,
-            every free list is full, credit totals are 0. Each lane's write
+            every free list is full, credit totals are 0, and the core
+            registers, counters included, return to their reset values. Each lane's write
             side is reset too, as above. The AXI4-Stream port holds
             ``m_axis_tvalid`` low and every ``tx_`` valid low while the core is
             in reset. The APB side sees the reset as described under
@@ -120,8 +124,9 @@ Bit alignment
 ~~~~~~~~~~~~~
 
 After reset the lane receiver searches every 128-bit window ``{cur, prev}`` of
-two successive raw words for the SKP word at each bit offset ``o`` from 0 to
-63, where the candidate is ``({cur, prev} >> o)[63:0]``. At the first match it
+two successive raw words for the SKP word at each bit offset ``o`` from 1 to
+64, where the candidate is ``({cur, prev} >> o)[63:0]``, so that every aligned
+word ends in the current raw word. At the first match it
 locks to ``o`` and from then on forms each aligned word with that offset. The
 lock is held until the lane is reset. An aligned word equal to SKP is a SKP
 word. An aligned word whose bytes 0, 1, 5, 6 and 7 are ``8'hE1`` and whose byte
@@ -193,11 +198,23 @@ are read only behind the synchronized write pointer.
   found this way.
 * Otherwise all four are read and form a beat.
 
+While the lanes are not aligned, a lane that holds a word whose head is not
+SKP_END is read and discarded on its own, so that a lane in reset cannot leave
+stale words in the others. A lane gives up waiting at its SKP_END when another
+lane holds only words more than 12 lane words newer, and while a lane is in
+reset or has no bit lock the others drop their SKP_END too, except in the first
+15 cycles after their own lock. The deskew therefore tolerates lane-to-lane
+skew of up to 8 lane words, differences in SKP count included, and
+realignment after a reset needs at least two flits between SKP ordered sets.
+The data of a SKP_END entry in the lane buffer is not used.
+
 A beat is the four lane words with beat byte ``4k + l`` equal to byte k of lane
 l's word, so beat w of a flit holds flit bytes ``32w`` to ``32w + 31``. The
-deskew counts beats from 0 to 7 after each SKP_END. A beat whose lane-0 tag
-disagrees with that count, or whose four tags disagree, is still passed on,
-and the flit fails its CRC.
+deskew counts beats from 0 to 7 after each SKP_END, and ``dsk_sync`` pulses
+for every SKP_END set removed, the first alignment included. A flit that is
+cut by a SKP_END set, or whose beats come out of sequence, is bad. A beat 0
+while a flit is open cuts that flit and starts a new one. Any other beat out
+of sequence cuts the open flit and is itself ignored.
 
 Flit format
 -----------
@@ -305,6 +322,9 @@ type       TLP                           base DW   data    class
 Malformed TLPs
 ~~~~~~~~~~~~~~
 
+Inside a TLP a DW whose type byte is 0 is not a NOP. After a prefix it is the
+DW 0 of a TLP with an undefined type, so that TLP is malformed.
+
 A TLP is malformed when:
 
 1. its type is not in the table above,
@@ -315,7 +335,8 @@ A TLP is malformed when:
 
 A malformed TLP is framed like any other by the bits above and its Length, and
 then discarded. It takes no header slot and no payload block, returns no
-credit, and is counted in ``CNT_MALFORMED`` when its flit is committed.
+credit, and is counted in ``CNT_MALFORMED`` when the flit that holds its DW 0
+is committed.
 
 Units and pipeline
 ------------------
@@ -356,9 +377,11 @@ flit order.
 * A flit with zero syndromes is final two cycles after its beat 7, when every
   earlier flit is final, with its CRC and sequence number as received.
 * A flit with a non-zero syndrome is re-read from the flit buffer with the
-  correction applied, and its CRC is computed again over the corrected bytes.
-  It is final only then, so the sequence check, Ack, DLP outputs and commit of
-  every later flit wait for it.
+  correction applied, and its CRC is computed again over the corrected bytes
+  by a second CRC engine. It is final only then, so the sequence check, Ack,
+  DLP outputs and commit of every later flit wait for it. One flit is re-read
+  at a time, and the re-read has priority over the unpacker at the flit
+  buffer's read port.
 
 The final result of a flit is one of:
 
@@ -380,13 +403,18 @@ each flit buffer slot. Commit and rollback are applied in flit order, each only
 when every earlier flit is committed.
 
 * Commit of flit N makes N's checkpoint the committed state. It waits until
-  N's result is final and the unpacker has finished N.
+  N's result is final and the pool manager has taken N's checkpoint
+  (``pm_flit_done``), at least one cycle after the unpacker's ``up_flit_end``
+  for N. Commit and rollback never happen in the same cycle.
 * Rollback returns the pools and the unpacker to the committed state, which
   discards the writes of N and of every later flit. After a correction the
   unpacker reads N again from the flit buffer with the correction applied.
   After any other rollback it continues with flit N+1, from the flit buffer,
   with the framing state of the start of N. This holds for every dropped flit,
-  duplicates and idle-flit errors included.
+  duplicates and idle-flit errors included. A rollback does not wait for the
+  unpacker, since a cut flit is never finished. A dropped flit of which the
+  unpacker took no beat is skipped without a rollback. After a rollback, a
+  checkpoint taken for a flit end before the rollback does not count.
 
 The unpacker falls behind the line after a rollback, after a beat with more
 TLP starts than ``TLP_SLOTS``, or while it holds (below), and then reads from
@@ -428,7 +456,8 @@ idle           none
 
 For every flit whose CRC is good after correction, whatever its result, the
 DLP's DLLP is decoded in flit order: an Ack or Nak pulses ``tx_rack_*`` and an
-FC update pulses ``tx_fc_*``.
+FC update pulses ``tx_fc_*``. A flit dropped for a full flit buffer counts as
+bad and as an overflow. Only accepted flits count as corrected.
 
 Latency
 ~~~~~~~
@@ -577,8 +606,9 @@ and both return to 0 before the next access. A reset of one side drives its own
 request or acknowledge to 0, and the other side waits until it sees that
 before the next transfer. A reset of the core sets a flag in the ``apb_clk``
 domain asynchronously, so a reset shorter than an ``apb_clk`` period is still
-seen. An access to a core register while that flag or the synchronized core
-reset is set, or when the core enters reset during the access, ends with
+seen. The flag is a reset synchronizer fed by ``core_rst_n``, so it is set as
+soon as ``core_rst_n`` falls and clears two ``apb_clk`` cycles after it rises.
+An access to a core register while that flag is set, or when the core enters reset during the access, ends with
 ``apb_pslverr`` and has no effect. After its reset the core serves a request
 only once it has seen the request low.
 
@@ -618,7 +648,12 @@ signal              from        width  meaning
 The deskew synchronizes ``wptr_gray``, ``write_reset`` and ``locked`` of each
 lane (``u_wptr_sync<i>``, ``u_lane_reset_sync<i>``, ``u_locked_sync<i>``). The
 lane synchronizes ``rptr_gray`` (``u_rptr_sync``) and ``core_rst_n``
-(``u_core_reset_sync``). A lane word is dropped when the lane buffer is full.
+(``u_core_reset_sync``). A lane word is dropped when the lane buffer is full,
+as seen through the synchronized read pointer, so the lane can see it full up
+to 3 words early. The write pointer returns to 0 one cycle after
+``write_reset`` rises, so the deskew sees the reset before the pointer jumps.
+``dsk_aligned[i]`` is 1 while the lanes are aligned and lane i is out of reset
+and locked.
 
 Deskew and flit checker
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -653,9 +688,13 @@ signal              from        width  meaning
 
 Beats of a flit are fed in order 0 to 7 and flits in order. An idle flit read
 back after its result is known is fed as beat 7 alone, with zero data. After
-``fc_rollback`` the next beat fed is beat 0 of the flit to restart from. In a
-cycle with ``fc_rollback`` the unpacker and the pool manager ignore every other
-input from each other and from the feed.
+``fc_rollback`` the next beat fed is beat 0 of the flit to restart from, after
+a gap of one cycle. In a cycle with ``fc_rollback`` the unpacker and the pool
+manager ignore every other input from each other and from the feed.
+``fd_data`` can come straight from the flit buffer's read data through the
+correction, so the unpacker registers it first. ``fc_commit`` and
+``fc_rollback`` are decoded in the cycle, and ``fc_commit`` follows
+``pm_flit_done`` in the same cycle.
 
 Unpacker and pool manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,6 +745,7 @@ signal                      from            width  meaning
 ``pm_free_blocks0``         pool            8      free blocks of bank 0
 ``pm_free_blocks1``         pool            8      free blocks of bank 1
 ``pm_free_slots``           pool            7      free header slots
+``dsk_aligned``             deskew          4      lanes aligned, for ``LINK_STATUS``
 ``cr_mps``                  registers       2      ``CONTROL.MPS``
 ==========================  ==============  =====  ====================================
 

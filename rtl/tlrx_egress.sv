@@ -1,0 +1,306 @@
+module tlrx_egress (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_mode,
+  input  logic [2:0]            head_valid,
+  input  logic [2:0]            head_ready,
+  input  logic [2:0][5:0]       head_slot,
+  input  logic [2:0][7:0]       head_first,
+  input  logic [2:0][7:0]       head_second,
+  input  logic [2:0][10:0]      head_length,
+  input  logic [2:0][2:0]       head_dw,
+  input  logic                  posted_before_np,
+  input  logic                  posted_before_cpl,
+  input  logic                  np_before_cpl,
+  input  logic                  hif_np_ok,
+  input  logic [7:0]            link_block,
+  input  logic [63:0]           header_bank,
+  input  logic [1:0][127:0]     header_rdata,
+  input  logic [1:0][255:0]     payload_rdata,
+  output logic [2:0]            pop,
+  output logic                  header_read,
+  output logic [5:0]            header_row,
+  output logic [1:0]            payload_read,
+  output logic [6:0]            payload_row,
+  output logic [7:0]            next_block,
+  output logic                  slot_release,
+  output logic [5:0]            released_slot,
+  output logic                  block_release,
+  output logic [7:0]            released_block,
+  output logic                  m_axis_tvalid,
+  input  logic                  m_axis_tready,
+  output logic [255:0]          m_axis_tdata,
+  output logic [31:0]           m_axis_tkeep,
+  output logic                  m_axis_tlast,
+  output logic [260:0]          m_axis_tuser,
+  output logic [7:0]            tx_cred_p_hdr,
+  output logic [11:0]           tx_cred_p_data,
+  output logic [7:0]            tx_cred_np_hdr,
+  output logic [11:0]           tx_cred_np_data
+);
+
+  localparam int POSTED = 0;
+  localparam int NON_POSTED = 1;
+  localparam int COMPLETION = 2;
+
+  // choice among the three heads; a non-posted or completion head waits for an older posted head
+  logic [2:0]  may;
+  logic [2:0]  choose;
+
+  assign may[POSTED] = head_valid[POSTED] && head_ready[POSTED];
+  assign may[NON_POSTED] = head_valid[NON_POSTED] && head_ready[NON_POSTED] && hif_np_ok
+                          && !(head_valid[POSTED] && posted_before_np);
+  assign may[COMPLETION] = head_valid[COMPLETION] && head_ready[COMPLETION] && !(head_valid[POSTED] && posted_before_cpl);
+
+  assign choose[NON_POSTED] = may[NON_POSTED] && (!may[COMPLETION] || np_before_cpl);
+  assign choose[COMPLETION] = may[COMPLETION] && !(may[NON_POSTED] && np_before_cpl);
+  assign choose[POSTED] = may[POSTED] && !may[NON_POSTED] && !may[COMPLETION];
+
+  // beats and credits of every head are ready before the choice
+  logic [2:0]        head_data;
+  logic [2:0]        head_more;
+  logic [2:0][7:0]   head_left;
+  logic [2:0][8:0]   head_credit;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      head_data[c] = head_length[c] != 11'd0;
+      head_more[c] = head_length[c] > 11'd8;
+      head_left[c] = 8'((12'(head_length[c]) + 12'd7) >> 3) - 8'd1;
+      head_credit[c] = 9'((12'(head_length[c]) + 12'd3) >> 2);
+    end
+  end
+
+  logic [5:0]   chosen_slot;
+  logic [7:0]   chosen_first;
+  logic [7:0]   chosen_second;
+  logic [2:0]   chosen_keep;
+  logic [2:0]   chosen_dw;
+  logic         chosen_data;
+  logic         chosen_more;
+  logic [7:0]   chosen_left;
+  logic [8:0]   chosen_credit;
+
+  always_comb begin
+    chosen_slot = '0;
+    chosen_first = '0;
+    chosen_second = '0;
+    chosen_keep = '0;
+    chosen_dw = '0;
+    chosen_data = 1'b0;
+    chosen_more = 1'b0;
+    chosen_left = '0;
+    chosen_credit = '0;
+    for (int c = 0; c < 3; c++) begin
+      chosen_slot = chosen_slot | ({6{choose[c]}} & head_slot[c]);
+      chosen_first = chosen_first | ({8{choose[c]}} & head_first[c]);
+      chosen_second = chosen_second | ({8{choose[c]}} & head_second[c]);
+      chosen_keep = chosen_keep | ({3{choose[c]}} & head_length[c][2:0]);
+      chosen_dw = chosen_dw | ({3{choose[c]}} & head_dw[c]);
+      chosen_data = chosen_data | (choose[c] & head_data[c]);
+      chosen_more = chosen_more | (choose[c] & head_more[c]);
+      chosen_left = chosen_left | ({8{choose[c]}} & head_left[c]);
+      chosen_credit = chosen_credit | ({9{choose[c]}} & head_credit[c]);
+    end
+  end
+
+  logic [1:0] chosen_class;
+
+  assign chosen_class = {choose[COMPLETION], choose[NON_POSTED]};
+
+  // read sequencer: the header and the first block in one cycle, then one block a cycle;
+  // next_block always holds the block of the next beat, so the link table is read a beat ahead.
+  // only the first block can still wait in a write queue when its TLP is chosen, and the head ready
+  // flag covers it: a TLP is committed two cycles after its last event at the earliest, and a queue
+  // of three writes every block within three cycles, so later blocks are written before their beat
+  logic        read_active;
+  logic [7:0]  read_left;
+  logic [2:0]  read_keep;
+  logic        land_valid;
+  logic        output_valid;
+  logic        skid_valid;
+  logic        room;
+  logic        start_ready;
+  logic        issue;
+  logic        start;
+  logic        advance;
+
+  assign start_ready = !read_active && (|choose);
+  assign room = (2'(land_valid) + 2'(output_valid) + 2'(skid_valid) <= 2'd1) || m_axis_tready;
+  assign issue = room && (read_active || start_ready);
+  assign start = issue && !read_active;
+  assign advance = issue && read_active;
+  assign pop = {3{start}} & choose;
+
+  assign header_read = start_ready;
+  assign header_row = chosen_slot;
+  assign payload_row = read_active ? next_block[6:0] : chosen_first[6:0];
+  assign payload_read[0] = read_active ? !next_block[7] : (start_ready && chosen_data && !chosen_first[7]);
+  assign payload_read[1] = read_active ? next_block[7] : (start_ready && chosen_data && chosen_first[7]);
+
+  // beat in flight from the pools
+  logic        land_first;
+  logic        land_last;
+  logic        land_data;
+  logic        land_bank;
+  logic [5:0]  land_slot;
+  logic [2:0]  land_dw;
+  logic [1:0]  land_class;
+  logic [2:0]  land_keep;
+  logic        credit_valid;
+  logic        credit_np;
+  logic [8:0]  credit_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      land_valid <= 1'b0;
+      slot_release <= 1'b0;
+      block_release <= 1'b0;
+      credit_valid <= 1'b0;
+    end else begin
+      land_valid <= issue;
+      slot_release <= start;
+      block_release <= advance || (start && chosen_data);
+      credit_valid <= start && !choose[COMPLETION];
+      if (start) begin
+        read_active <= chosen_more;
+      end else if (advance) begin
+        read_active <= read_left != 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      land_first <= 1'b1;
+      land_last <= !chosen_more;
+      land_data <= chosen_data;
+      land_bank <= chosen_first[7];
+      land_slot <= chosen_slot;
+      land_dw <= chosen_dw;
+      land_class <= chosen_class;
+      land_keep <= chosen_keep;
+      next_block <= chosen_second;
+      read_left <= chosen_left;
+      read_keep <= chosen_keep;
+      released_slot <= chosen_slot;
+      released_block <= chosen_first;
+      credit_np <= choose[NON_POSTED];
+      credit_data <= chosen_credit;
+    end else if (advance) begin
+      land_first <= 1'b0;
+      land_last <= read_left == 8'd1;
+      land_data <= 1'b1;
+      land_bank <= next_block[7];
+      land_keep <= read_keep;
+      next_block <= link_block;
+      read_left <= read_left - 8'd1;
+      released_block <= next_block;
+    end
+  end
+
+  // landing beat, header rows in order and unused DW cleared
+  logic           swap;
+  logic [255:0]   header;
+  logic [255:0]   land_header;
+  logic [255:0]   land_payload;
+  logic [31:0]    land_strobe;
+  logic [3:0]     keep_dw;
+
+  assign swap = header_bank[land_slot];
+  assign header = swap ? {header_rdata[0], header_rdata[1]} : {header_rdata[1], header_rdata[0]};
+  assign keep_dw = (land_keep == 3'd0) ? 4'd8 : {1'b0, land_keep};
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      land_header[32*n +: 32] = (land_first && 3'(n) <= land_dw) ? header[32*n +: 32] : 32'd0;
+    end
+    for (int i = 0; i < 32; i++) begin
+      land_strobe[i] = land_data && (!land_last || 4'(i / 4) < keep_dw);
+    end
+  end
+
+  assign land_payload = land_bank ? payload_rdata[1] : payload_rdata[0];
+
+  // output register and one skid entry
+  logic [255:0]  skid_data;
+  logic [31:0]   skid_keep;
+  logic          skid_last;
+  logic [260:0]  skid_user;
+  logic          output_hold;
+  logic          output_load;
+  logic          skid_load;
+  logic          output_clk;
+  logic          skid_clk;
+
+  assign output_hold = output_valid && !m_axis_tready;
+  assign output_load = !output_hold && (skid_valid || land_valid);
+  assign skid_load = land_valid && (output_hold ? !skid_valid : skid_valid);
+
+  tlrx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_mode),
+    .gated_clk   (output_clk)
+  );
+
+  tlrx_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (skid_valid) begin
+      m_axis_tdata <= skid_data;
+      m_axis_tkeep <= skid_keep;
+      m_axis_tlast <= skid_last;
+      m_axis_tuser <= skid_user;
+    end else begin
+      m_axis_tdata <= land_payload;
+      m_axis_tkeep <= land_strobe;
+      m_axis_tlast <= land_last;
+      m_axis_tuser <= {(land_first ? land_class : 2'd0), (land_first ? land_dw : 3'd0), land_header};
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= land_payload;
+    skid_keep <= land_strobe;
+    skid_last <= land_last;
+    skid_user <= {(land_first ? land_class : 2'd0), (land_first ? land_dw : 3'd0), land_header};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      output_valid <= output_hold || skid_valid || land_valid;
+      skid_valid <= output_hold ? (skid_valid || land_valid) : (skid_valid && land_valid);
+    end
+  end
+
+  assign m_axis_tvalid = output_valid;
+
+  // credit totals
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_cred_p_hdr <= '0;
+      tx_cred_p_data <= '0;
+      tx_cred_np_hdr <= '0;
+      tx_cred_np_data <= '0;
+    end else if (credit_valid) begin
+      if (credit_np) begin
+        tx_cred_np_hdr <= tx_cred_np_hdr + 8'd1;
+        tx_cred_np_data <= tx_cred_np_data + 12'(credit_data);
+      end else begin
+        tx_cred_p_hdr <= tx_cred_p_hdr + 8'd1;
+        tx_cred_p_data <= tx_cred_p_data + 12'(credit_data);
+      end
+    end
+  end
+
+endmodule

@@ -380,8 +380,10 @@ flit order.
   correction applied, and its CRC is computed again over the corrected bytes
   by a second CRC engine. It is final only then, so the sequence check, Ack,
   DLP outputs and commit of every later flit wait for it. One flit is re-read
-  at a time, and the re-read has priority over the unpacker at the flit
-  buffer's read port.
+  at a time. The re-read waits while the unpacker takes beats of an earlier
+  flit from the flit buffer, and starts when the unpacker enters the re-read
+  flit, so that both share the reads, or when the unpacker stops taking
+  beats.
 
 The final result of a flit is one of:
 
@@ -389,12 +391,17 @@ The final result of a flit is one of:
 result          condition                                                   pools
 ==============  ==========================================================  ==============
 accept          payload flit, CRC good, sequence number equal to expected   commit
-idle            idle flit, CRC good                                         commit
+idle            idle flit, CRC good, no Nak pending                         commit
+idle (Nak)      idle flit, CRC good, a Nak pending                          rollback
 duplicate       payload flit, CRC good, (expected - seq) mod 1024 in 1..511 rollback
 gap             payload flit, CRC good, any other sequence number           rollback
 bad             CRC bad after correction, uncorrectable syndrome, an        rollback
                 incomplete flit, or a flit dropped for a full flit buffer
 ==============  ==========================================================  ==============
+
+While a Nak is pending, an idle flit is rolled back like a duplicate, because
+the link partner can send an idle flit between the last accepted flit and a
+replay that continues an open TLP.
 
 Every flit keeps a checkpoint, taken when the unpacker has finished its beat 7:
 both payload free-list heads, the header free-list head, the three ordering
@@ -585,8 +592,10 @@ marks the last beat. A TLP without data leaves as one beat with
 =====================  ==========================================================
 
 Every output toward AXI and the transmit block comes straight from a flop.
-``m_axis_tready`` feeds only a skid-buffer select and a few enables, and
-``hif_np_ok`` only the choice.
+The output register and two skid entries hold every beat read, so the read
+issue depends on registers alone and ``m_axis_tready`` feeds only the skid
+select and a few enables. ``hif_np_ok`` feeds only the choice. Up to three
+chosen TLPs lie between the choice and the port.
 
 Crossings
 ---------

@@ -118,7 +118,7 @@ module tlrx_egress (
   logic [2:0]  read_keep;
   logic        land_valid;
   logic        output_valid;
-  logic        skid_valid;
+  logic [1:0]  skid_count;
   logic        room;
   logic        start_ready;
   logic        issue;
@@ -126,7 +126,9 @@ module tlrx_egress (
   logic        advance;
 
   assign start_ready = !read_active && (|choose);
-  assign room = (2'(land_valid) + 2'(output_valid) + 2'(skid_valid) <= 2'd1) || m_axis_tready;
+  // room is counted from registers alone, so m_axis_tready never reaches the read issue.
+  // the output register and two skid entries hold every beat issued while the sink stalls
+  assign room = 2'(land_valid) + 2'(output_valid) + skid_count <= 2'd2;
   assign issue = room && (read_active || start_ready);
   assign start = issue && !read_active;
   assign advance = issue && read_active;
@@ -223,20 +225,41 @@ module tlrx_egress (
 
   assign land_payload = land_bank ? payload_rdata[1] : payload_rdata[0];
 
-  // output register and one skid entry
-  logic [255:0]  skid_data;
-  logic [31:0]   skid_keep;
-  logic          skid_last;
-  logic [260:0]  skid_user;
-  logic          output_hold;
-  logic          output_load;
-  logic          skid_load;
-  logic          output_clk;
-  logic          skid_clk;
+  // output register and two skid entries
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0]  keep;
+    logic         last;
+    logic [260:0] user;
+  } beat_t;
 
+  beat_t  land_beat;
+  beat_t  skid_head;
+  beat_t  skid_tail;
+  beat_t  output_beat;
+  logic   skid_any;
+  logic   skid_full;
+  logic   output_hold;
+  logic   output_load;
+  logic   skid_head_load;
+  logic   skid_tail_load;
+  logic   output_clk;
+  logic   skid_head_clk;
+  logic   skid_tail_clk;
+
+  assign land_beat = '{
+    data: land_payload,
+    keep: land_strobe,
+    last: land_last,
+    user: {(land_first ? land_class : 2'd0), (land_first ? land_dw : 3'd0), land_header}
+  };
+
+  assign skid_any = skid_count != 2'd0;
+  assign skid_full = skid_count == 2'd2;
   assign output_hold = output_valid && !m_axis_tready;
-  assign output_load = !output_hold && (skid_valid || land_valid);
-  assign skid_load = land_valid && (output_hold ? !skid_valid : skid_valid);
+  assign output_load = !output_hold && (skid_any || land_valid);
+  assign skid_head_load = output_hold ? (!skid_any && land_valid) : (skid_full || (skid_any && land_valid));
+  assign skid_tail_load = land_valid && (output_hold ? skid_count == 2'd1 : skid_full);
 
   tlrx_clock_gate u_output_gate (
     .clk         (clk),
@@ -245,41 +268,56 @@ module tlrx_egress (
     .gated_clk   (output_clk)
   );
 
-  tlrx_clock_gate u_skid_gate (
+  tlrx_clock_gate u_skid_head_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_head_load),
     .test_enable (test_mode),
-    .gated_clk   (skid_clk)
+    .gated_clk   (skid_head_clk)
   );
 
+  tlrx_clock_gate u_skid_tail_gate (
+    .clk         (clk),
+    .enable      (skid_tail_load),
+    .test_enable (test_mode),
+    .gated_clk   (skid_tail_clk)
+  );
+
+  assign output_beat = skid_any ? skid_head : land_beat;
+
   always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      m_axis_tdata <= skid_data;
-      m_axis_tkeep <= skid_keep;
-      m_axis_tlast <= skid_last;
-      m_axis_tuser <= skid_user;
-    end else begin
-      m_axis_tdata <= land_payload;
-      m_axis_tkeep <= land_strobe;
-      m_axis_tlast <= land_last;
-      m_axis_tuser <= {(land_first ? land_class : 2'd0), (land_first ? land_dw : 3'd0), land_header};
-    end
+    m_axis_tdata <= output_beat.data;
+    m_axis_tkeep <= output_beat.keep;
+    m_axis_tuser <= output_beat.user;
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= land_payload;
-    skid_keep <= land_strobe;
-    skid_last <= land_last;
-    skid_user <= {(land_first ? land_class : 2'd0), (land_first ? land_dw : 3'd0), land_header};
+  always_ff @(posedge skid_head_clk) begin
+    skid_head <= skid_full ? skid_tail : land_beat;
+  end
+
+  always_ff @(posedge skid_tail_clk) begin
+    skid_tail <= land_beat;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       output_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= '0;
     end else begin
-      output_valid <= output_hold || skid_valid || land_valid;
-      skid_valid <= output_hold ? (skid_valid || land_valid) : (skid_valid && land_valid);
+      output_valid <= output_hold || skid_any || land_valid;
+      if (output_hold) begin
+        skid_count <= skid_count + 2'(land_valid);
+      end else if (skid_any) begin
+        skid_count <= skid_count - 2'd1 + 2'(land_valid);
+      end
+    end
+  end
+
+  // tlast is read by the four-state check after reset, so it has a reset of its own
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (output_load) begin
+      m_axis_tlast <= output_beat.last;
     end
   end
 

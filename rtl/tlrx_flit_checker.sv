@@ -420,7 +420,9 @@ module tlrx_flit_checker (
   assign good = finalize & candidate_good;
   assign seq_distance = expected_seq - candidate.seq;
   assign seq_match = candidate.seq == expected_seq;
-  assign keep_now = candidate_good & (!candidate.payload | seq_match);
+  // an idle flit after a lost flit can arrive inside a TLP that the replay continues,
+  // so while a Nak is pending it is dropped and the framing of its start is kept
+  assign keep_now = candidate_good & (candidate.payload ? seq_match : !nak_pending);
   assign result_accept = good & candidate.payload & seq_match;
   assign result_duplicate = good & candidate.payload & (seq_distance != '0) & !seq_distance[9];
   assign result_gap = good & candidate.payload & seq_distance[9];
@@ -499,14 +501,24 @@ module tlrx_flit_checker (
     end
   end
 
-  // the fields load with every result and count only with their valid
+  // result fields, loaded with every result and read only with their valid.
+  // the one- and two-bit fields are reset, so that no output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_ack_nak <= 1'b0;
+      tx_rack_nak <= 1'b0;
+      tx_fc_type <= 2'd0;
+    end else if (finalize || emit_overflow) begin
+      tx_ack_nak <= !result_accept & !result_duplicate;
+      tx_rack_nak <= candidate.rack_nak;
+      tx_fc_type <= candidate.fc_type;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (finalize || emit_overflow) begin
-      tx_ack_nak <= !result_accept & !result_duplicate;
       tx_ack_seq <= result_accept ? candidate.seq : expected_seq - 10'd1;
-      tx_rack_nak <= candidate.rack_nak;
       tx_rack_seq <= {candidate.byte4[1:0], candidate.byte3};
-      tx_fc_type <= candidate.fc_type;
       tx_fc_hdr <= candidate.byte3;
       tx_fc_data <= {candidate.byte5, candidate.byte4};
     end
@@ -514,6 +526,7 @@ module tlrx_flit_checker (
 
   // re-read of the head flit with its correction, for the crc of the corrected bytes
   logic       recheck_start;
+  logic       recheck_defer;
   logic       recheck_busy;
   logic       recheck_reading;
   logic [2:0] recheck_slot;
@@ -521,7 +534,7 @@ module tlrx_flit_checker (
   logic       recheck_end_b;
 
   assign recheck_start = final_pending & status_known[final_slot] & correctable[final_slot]
-                       & !recheck_busy & !recheck_valid;
+                       & !recheck_busy & !recheck_valid & !recheck_defer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -583,7 +596,7 @@ module tlrx_flit_checker (
   // a clean flit commits in the cycle of its result, a corrected one a cycle later
   assign head_keep = final_keep[head_slot]
                    | ((final_ptr == commit_ptr) & !emit_overflow & take_clean & head_raw.crc_ok
-                      & (!head_raw.payload | (head_raw.seq == expected_seq)));
+                      & (head_raw.payload ? (head_raw.seq == expected_seq) : !nak_pending));
   assign head_drop = final_drop[head_slot];
   assign head_presented = present_valid & (feed_ptr == commit_ptr);
   assign head_consumed = consumed[head_slot] | head_presented;
@@ -679,6 +692,13 @@ module tlrx_flit_checker (
   assign advance_beat = option_beat[choice];
   assign head_skip_feed = drop_skip & (feed_ptr == commit_ptr);
   assign feed_bubble = fc_rollback | head_skip_feed;
+
+  // a re-read waits while the feed takes beats of an earlier flit from the buffer, and starts as the
+  // feed enters its flit, so that both share the read port instead of stalling the feed for a flit
+  logic [3:0] recheck_lead;
+
+  assign recheck_lead = final_ptr - advance_ptr;
+  assign recheck_defer = feed_offered & (recheck_lead != 4'd0) & !recheck_lead[3];
 
   // the re-read owns the read port, and the feed shares a word it reads
   assign read_enable = recheck_reading | option_read[choice];

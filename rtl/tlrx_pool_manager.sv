@@ -795,8 +795,21 @@ module tlrx_pool_manager (
   );
 
   // results become final one at a time, so a commit and a rollback never meet in one cycle
-  // and a rollback returns to the committed register
-  assign committed_next = fc_commit ? checkpoint_t'(checkpoint_rows[fc_commit_slot]) : committed;
+  // and a rollback returns to the committed register.
+  // a commit can come in the cycle that saves its checkpoint, so that row is taken from the bypass
+  logic commit_bypass;
+
+  assign commit_bypass = pm_flit_done && pm_flit_done_slot == fc_commit_slot;
+
+  always_comb begin
+    if (!fc_commit) begin
+      committed_next = committed;
+    end else if (commit_bypass) begin
+      committed_next = speculative;
+    end else begin
+      committed_next = checkpoint_t'(checkpoint_rows[fc_commit_slot]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

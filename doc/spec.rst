@@ -617,7 +617,8 @@ before the next transfer. A reset of the core sets a flag in the ``apb_clk``
 domain asynchronously, so a reset shorter than an ``apb_clk`` period is still
 seen. The flag is a reset synchronizer fed by ``core_rst_n``, so it is set as
 soon as ``core_rst_n`` falls and clears two ``apb_clk`` cycles after it rises.
-An access to a core register while that flag is set, or when the core enters reset during the access, ends with
+The APB side raises a request only while the flag is clear. An access to a
+core register while that flag is set, or when the core enters reset during the access, ends with
 ``apb_pslverr`` and has no effect. After its reset the core serves a request
 only once it has seen the request low.
 

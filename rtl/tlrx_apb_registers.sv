@@ -141,7 +141,12 @@ module tlrx_apb_registers
       end else if (!core_up) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
-      end else if (!ack_sync) begin
+      end else if (!ack_sync && core_reset_flag_n) begin
+        // the request also waits for the flag itself, because core_up lags it
+        // by two cycles and a short core reset in that lag can end before the
+        // request reaches the core, which would then serve it. A flag falling
+        // at this edge is safe either way, since a request raised then is
+        // still up when the core leaves its reset and is not served.
         apb_req <= 1'b1;
       end
     end

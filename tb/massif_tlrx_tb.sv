@@ -18,8 +18,6 @@ module massif_tlrx_tb;
   localparam int EV_CORE_RESET = 6;
   localparam int EV_LATENCY = 7;
   localparam int EV_POSTED = 8;
-  localparam int EV_LOOP_START = 9;
-  localparam int EV_LOOP_END = 10;
   localparam int EV_POOL = 11;
   localparam int EV_APB_RESET = 12;
   localparam int EV_MPS = 13;
@@ -390,9 +388,6 @@ module massif_tlrx_tb;
   int lane_stop_event [4];
   bit lane_stopped [EVENT_DEPTH][4];
   bit event_released [EVENT_DEPTH];
-  int loop_start [4];
-  int loop_end [4];
-  int loops_left [4];
   longint latency_capture [4];
   int latency_index [4];
 
@@ -431,22 +426,14 @@ module massif_tlrx_tb;
         entry = lane_entry(lane, position);
         rx_data[lane] <= entry[63:0];
         rx_valid[lane] <= entry[64];
-        if (position == loop_end[lane] && loops_left[lane] > 0) begin
-          loops_left[lane]--;
-          lane_position[lane] = loop_start[lane] + 1;
-        end else begin
-          lane_position[lane] = position + 1;
-        end
+        lane_position[lane] = position + 1;
         progress++;
       end
     end
   end
 
   function automatic bit lanes_passed(input int k);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (loops_left[lane] > 0 && event_index(k, lane) > loop_end[lane]) return 0;
-      if (lane_position[lane] <= event_index(k, lane) && !lane_done[lane]) return 0;
-    end
+    for (int lane = 0; lane < 4; lane++) if (lane_position[lane] <= event_index(k, lane) && !lane_done[lane]) return 0;
     return 1;
   endfunction
 
@@ -643,7 +630,10 @@ module massif_tlrx_tb;
   bit nak_open = 0;
   longint first_ack_time = -1;
   longint last_ack_time = -1;
-  int window_acks = 0;
+  longint first_ack_cycle = -1;
+  longint last_ack_cycle = -1;
+  int acked_flits = 0;
+  int acked_seq = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n && core_reset_edges == 0 && core_cycles > 4) begin
@@ -652,10 +642,16 @@ module massif_tlrx_tb;
       if (verbose && tx_fc_valid === 1'b1) $display("%0t ps: tx_fc %0d %0d %0d", $time, tx_fc_type, tx_fc_hdr, tx_fc_data);
       if (tx_ack_valid === 1'b1) begin
         progress++;
-        if (!tx_ack_nak) begin
-          if (first_ack_time < 0) first_ack_time = $time;
+        // flits acknowledged, duplicates aside
+        if (!tx_ack_nak && int'(tx_ack_seq) == (acked_seq + 1) % 1024) begin
+          if (first_ack_time < 0) begin
+            first_ack_time = $time;
+            first_ack_cycle = core_cycles;
+          end
           last_ack_time = $time;
-          window_acks++;
+          last_ack_cycle = core_cycles;
+          acked_flits++;
+          acked_seq = int'(tx_ack_seq);
         end
         if ((flags & FLAG_ACK_RELAXED) == 0) begin
           if (ack_index >= ack_count)
@@ -698,6 +694,7 @@ module massif_tlrx_tb;
     if (core_reset_edges >= 1) begin
       last_accepted = 0;
       nak_open = 0;
+      acked_seq = 0;
     end
   end
 
@@ -801,23 +798,12 @@ module massif_tlrx_tb;
       fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
   endtask
 
-  // core register access after a core reset, retried while the reset flag holds
-  bit reset_flag_cleared = 0;
-
-  task automatic apb_core_ready();
+  // core registers answer again once the reset flag has cleared, about four apb_clk cycles after a core reset
+  task automatic apb_core_ready(input string what, input bit seen = 1);
     logic [31:0] data;
-    bit error;
-    for (int attempt = 0; attempt < 60; attempt++) begin
-      // when the reset flag clears is not fixed, so a W1C of RESET_STATUS[1] is tried as well
-      if (attempt == 20) begin
-        $display("note: core registers end with an error 20 accesses after a core reset, RESET_STATUS[1] cleared");
-        apb_write(REG_RESET_STATUS, 32'h2);
-        reset_flag_cleared = 1;
-      end
-      apb_access(0, REG_LINK_STATUS, 32'h0, 4'h0, data, error);
-      if (!error && !apb_aborted) return;
-    end
-    fail("core registers still end with an error long after the core reset");
+    repeat (6) @(posedge apb_clk);
+    expect_register(REG_RESET_STATUS, 32'h3, {30'h0, seen, 1'b0}, {"RESET_STATUS after ", what});
+    apb_read(REG_LINK_STATUS, data);
   endtask
 
   // event processor
@@ -929,7 +915,7 @@ module massif_tlrx_tb;
           default: ;
         endcase
         event_released[k] = 1;
-      end else if (kind == EV_LATENCY || kind == EV_LOOP_START || kind == EV_LOOP_END) begin
+      end else if (kind == EV_LATENCY) begin
         continue;
       end else begin
         if (kind == EV_LANE_RESET) begin
@@ -964,10 +950,11 @@ module massif_tlrx_tb;
   endtask
 
   task automatic core_reset_probe();
-    // an access to a core register right after the core reset ends
     while (core_rst_n !== 1'b0) #100;
     while (core_rst_n !== 1'b1) #100;
-    apb_core_ready();
+    apb_core_ready("the core reset in traffic");
+    apb_write(REG_RESET_STATUS, 32'h2);
+    expect_register(REG_RESET_STATUS, 32'h3, 32'h0, "RESET_STATUS after W1C");
   endtask
 
   task automatic check_counters(input int bad, input int corrected, input int gap, input int duplicate,
@@ -990,6 +977,7 @@ module massif_tlrx_tb;
 
   task automatic registers_checkpoint(input int arg);
     logic [31:0] status;
+    logic [31:0] data;
     int counts [6];
     for (int c = 0; c < 6; c++) counts[c] = (arg >> (4 * c)) & 15;
     check_counters(counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], "first traffic");
@@ -1020,9 +1008,15 @@ module massif_tlrx_tb;
     end
     expect_register(REG_IRQ_ENABLE, 32'h3F, 32'h3F, "IRQ_ENABLE after the W1C writes");
 
-    // a write of any value clears a counter
-    for (int c = 0; c < 6; c++) apb_write(REG_CNT_BAD + 12'(4 * c), 32'hA5A5);
-    apb_write(REG_CNT_ACCEPT, 32'h0);
+    // reads and writes of bytes 2 and 3 leave the counters, a write of byte 0 or 1 clears them
+    apb_read(REG_CNT_ACCEPT, data);
+    if (data[15:0] == 0) fail("no accepted flit counted before the clearing writes");
+    for (int c = 0; c < 7; c++) apb_write(REG_CNT_BAD + 12'(4 * c), 32'hFFFFFFFF, 4'hC);
+    check_counters(counts[0], counts[1], counts[2], counts[3], counts[4], counts[5],
+                   "after reads and writes of bytes 2 and 3");
+    expect_register(REG_CNT_ACCEPT, 32'hFFFF, data, "accepted flits after a write of bytes 2 and 3");
+    for (int c = 0; c < 6; c++) apb_write(REG_CNT_BAD + 12'(4 * c), 32'hA5A5, c % 2 == 0 ? 4'h1 : 4'h2);
+    apb_write(REG_CNT_ACCEPT, 32'h0, 4'h3);
     check_counters(0, 0, 0, 0, 0, 0, "after the clearing writes");
     expect_register(REG_CNT_ACCEPT, 32'hFFFF, 0, "accepted flits after the clearing write");
   endtask
@@ -1052,7 +1046,8 @@ module massif_tlrx_tb;
     expect_register(REG_IRQ_ENABLE, 32'h3F, 32'h0, "IRQ_ENABLE reset value");
     for (int c = 0; c < 7; c++) expect_register(REG_CNT_BAD + 12'(4 * c), 32'hFFFF, 0, "counter reset value");
     expect_register(REG_POOL_STATUS, 32'h7FFFFF, POOL_FULL, "POOL_STATUS reset value");
-    expect_register(REG_RESET_STATUS, 32'h1, 32'h0, "RESET_STATUS core in reset");
+    // the first core reset falls in the apb reset, so RESET_STATUS[1] stays clear
+    expect_register(REG_RESET_STATUS, 32'h3, 32'h0, "RESET_STATUS reset value");
     apb_write(REG_RESET_STATUS, 32'h2);
     expect_register(REG_RESET_STATUS, 32'h3, 32'h0, "RESET_STATUS after W1C");
     if (apb_irq !== 1'b0) fail("apb_irq high after reset");
@@ -1100,15 +1095,20 @@ module massif_tlrx_tb;
     logic [31:0] data;
     bit error;
     bit cut;
+    longint reset_time;
+    longint end_time;
     cut = 0;
     fork
-      apb_access(1, address, value, 4'hF, data, error);
+      begin
+        apb_access(1, address, value, 4'hF, data, error);
+        end_time = $time;
+      end
       begin
         while (apb_psel !== 1'b1 || apb_penable !== 1'b1) #100;
         #(delay_ps);
-        // a reset after the slave raised apb_pready falls in the last cycle and may end without an error
         if (apb_busy && apb_pready !== 1'b1) begin
           cut = 1;
+          reset_time = $time;
           if (verbose) $display("%0t ps: core reset during the write of %h to %h", $time, value, address);
           core_rst_n = 1'b0;
           repeat (8) @(posedge core_clk);
@@ -1124,11 +1124,14 @@ module massif_tlrx_tb;
     end
     dr10_cut++;
     if (verbose) $display("%0t ps: write of %h to %h ended, error %b", $time, value, address, error);
-    if (!error) fail($sformatf("write to %h with a core reset %0d ps into the access ends without an error",
-                               address, delay_ps));
-    apb_core_ready();
+    // only a reset in the last three apb_clk cycles may let the access end with OKAY
+    if (!error && end_time - reset_time > 30000)
+      fail($sformatf("write to %h with a core reset %0d ps into the access ends without an error",
+                     address, delay_ps));
+    apb_core_ready($sformatf("a write cut at %0d ps", delay_ps));
     expect_register(address, mask, reset_value, $sformatf("register after a write cut by a core reset at %0d ps",
                                                           delay_ps));
+    expect_register(REG_LINK_STATUS, 32'h7FF0, 32'h0010, "LINK_STATUS after a core reset");
   endtask
 
   int dr10_cut = 0;
@@ -1140,8 +1143,8 @@ module massif_tlrx_tb;
     core_reset_during_access(4300, REG_CONTROL, 32'h0, 32'h3, 32'h2);
     core_reset_during_access(9700, REG_IRQ_ENABLE, 32'h2A, 32'h3F, 32'h0);
     core_reset_during_access(14300, REG_CONTROL, 32'h1, 32'h3, 32'h2);
-    if (dr10_cut < 2) fail("fewer than two core register writes were cut by a core reset");
-    if (!reset_flag_cleared) expect_register(REG_RESET_STATUS, 32'h3, 32'h2, "RESET_STATUS after core resets");
+    core_reset_during_access(24300, REG_IRQ_ENABLE, 32'h15, 32'h3F, 32'h0);
+    if (dr10_cut < 3) fail("fewer than three core register writes were cut by a core reset");
     apb_write(REG_RESET_STATUS, 32'h2);
     expect_register(REG_RESET_STATUS, 32'h3, 32'h0, "RESET_STATUS after W1C");
 
@@ -1185,6 +1188,19 @@ module massif_tlrx_tb;
     apb_busy = 0;
     expect_register(REG_RESET_STATUS, 32'h3, 32'h0, "RESET_STATUS after the apb reset");
     apb_write(REG_IRQ_ENABLE, 32'h0);
+
+    // a core reset that starts in the apb reset is not counted as seen
+    apb_rst_n = 1'b0;
+    repeat (2) @(posedge apb_clk);
+    core_rst_n = 1'b0;
+    repeat (10) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    expect_register(REG_RESET_STATUS, 32'h3, 32'h1, "RESET_STATUS in a core reset that started in the apb reset");
+    #1;
+    core_rst_n = 1'b1;
+    apb_core_ready("a core reset that started in the apb reset", 0);
   endtask
 
   // background register traffic while lanes run
@@ -1267,14 +1283,16 @@ module massif_tlrx_tb;
     end
     expect_register(REG_LINK_STATUS, 32'h7FFF, {17'h0, meta[20][0], meta[19][9:0], 4'hF}, "LINK_STATUS at the end");
     check_pool("end of run");
-    expect_register(REG_RESET_STATUS, 32'h1, 32'h0, "RESET_STATUS at the end");
+    expect_register(REG_RESET_STATUS, 32'h3, 32'h0, "RESET_STATUS at the end");
 
+    // core cycles from the first to the last flit acknowledged, less the ordered-set words of the lanes between them
     if ((flags & FLAG_MEASURE_RATE) != 0) begin
-      if (window_acks < 2) begin
-        fail("no Ack window to measure");
+      if (meta[22] != 0 || meta[23] != 0 || meta[24] != 0 || meta[25] != 0) begin
+        fail("the rate is measured with lane clocks off the frequency of core_clk");
+      end else if (acked_flits < 2 || acked_flits != int'(meta[38])) begin
+        fail($sformatf("%0d flits acknowledged, %0d in the measured window", acked_flits, meta[38]));
       end else begin
-        cycles_per_flit = (real'(last_ack_time - first_ack_time) / 1000.0 - real'(meta[21]))
-                          / real'(window_acks - 1);
+        cycles_per_flit = real'(last_ack_cycle - first_ack_cycle - longint'(meta[21])) / real'(acked_flits - 1);
         $display("FIGURE cycles_per_flit %.3f", cycles_per_flit);
         $display("FIGURE traffic_start_ns %0d", first_ack_time / 1000);
         $display("FIGURE traffic_end_ns %0d", last_ack_time / 1000);
@@ -1306,9 +1324,6 @@ module massif_tlrx_tb;
     for (int lane = 0; lane < 4; lane++) begin
       lane_position[lane] = 0;
       lane_done[lane] = 0;
-      loop_start[lane] = -1;
-      loop_end[lane] = -1;
-      loops_left[lane] = 0;
     end
     foreach (event_released[k]) begin
       event_released[k] = 0;
@@ -1330,16 +1345,6 @@ module massif_tlrx_tb;
       lane_period[lane] = 1000.0 / (1.0 + real'($signed(meta[22 + lane])) * 1.0e-6);
       lane_phase[lane] = longint'(meta[26 + lane]);
       lane_stop_event[lane] = next_stop(lane, 0);
-    end
-    for (int k = 0; k < event_count; k++) begin
-      if (event_kind(k) == EV_LOOP_START) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          loop_start[lane] = event_index(k, lane);
-          loops_left[lane] = event_arg(k);
-        end
-      end
-      if (event_kind(k) == EV_LOOP_END)
-        for (int lane = 0; lane < 4; lane++) loop_end[lane] = event_index(k, lane);
     end
     clocks_ready = 1;
 

@@ -24,8 +24,6 @@ EV_LANE_RESET = 5
 EV_CORE_RESET = 6
 EV_LATENCY = 7
 EV_POSTED = 8
-EV_LOOP_START = 9
-EV_LOOP_END = 10
 EV_POOL = 11
 EV_APB_RESET = 12
 EV_MPS = 13
@@ -42,6 +40,7 @@ FLAG_DLLP_RELAXED = 4
 FLAG_MEASURE_RATE = 8
 
 UNCHECKED = 0xFFFFFFFF
+MAX_SKEW = 8
 
 META_WORDS = 48
 COUNTER_NAMES = ("bad", "corrected", "gap", "duplicate", "overflow", "malformed", "accept")
@@ -143,6 +142,7 @@ def write(case, out, lane_check_enabled=True):
     entries = []
     index_of = []
     marks = []
+    end_arrivals = []
     # the PHY drops rx_valid on every lane at once, so the gaps add no skew
     longest = max(len(ln.lane_words(case.stream, lane)[0]) for lane in range(ln.LANES))
     gap_positions = [p for p in range(2, longest) if case.rng.random() < case.gap_rate]
@@ -154,10 +154,15 @@ def write(case, out, lane_check_enabled=True):
         entries.append(lane_entries)
         index_of.append(lane_index)
         marks.append(lane_marks)
+        extra = 0 if case.shift[lane] else 1
+        end_arrivals.append([lane_index[min(case.lead[lane] + j + 1 + extra, len(lane_index) - 1)]
+                             for j, word in enumerate(aligned) if ln.is_skp_end(word)])
         with open(os.path.join(directory, "lane%d.hex" % lane), "w") as handle:
             handle.write(header)
             for valid, value in lane_entries:
                 handle.write(hex_line((valid << 64) | value, 17) + "\n")
+    skew = max(max(ends) - min(ends) for ends in zip(*end_arrivals))
+    assert skew <= MAX_SKEW, "%s: %d lane words of skew at a SKP_END" % (case.name, skew)
     received = lane_check(case, entries) if lane_check_enabled else None
 
     # model
@@ -250,7 +255,7 @@ def write(case, out, lane_check_enabled=True):
     for index in range(4):
         meta[34 + index] = totals[index]
     if case.workload_window is not None:
-        meta[21] = case.workload_window
+        meta[21], meta[38] = case.workload_window
     dump("meta.hex", meta, 8)
     return sessions
 
@@ -404,7 +409,7 @@ def case_workload():
     window = case.stream[first:last]
     flit_positions = [i for i, item in enumerate(window) if item[0] == "flit"]
     inner = window[flit_positions[0]:flit_positions[-1]]
-    case.workload_window = sum(item[1][0] + 1 for item in inner if item[0] == "os")
+    case.workload_window = (sum(item[1][0] + 1 for item in inner if item[0] == "os"), len(flit_positions))
     partner.dllp_source = None
     finish(case, partner)
     return case
@@ -649,6 +654,7 @@ def case_resets():
 
 def case_registers():
     case = Case("registers", 707)
+    case.lead = [5, 7, 2, 6]
     case.time_limit_us = 30
     case.flags = FLAG_ACK_RELAXED | FLAG_DLLP_RELAXED
     case.check_counters = False
@@ -705,7 +711,7 @@ def case_ppm(name, seed, ppm, wrap):
     case.flags = FLAG_STRICT_ORDER
     case.ppm = [ppm] * ln.LANES
     case.phase = [370] * ln.LANES
-    case.lead = [2, 5, 8, 11]
+    case.lead = [2, 4, 5, 7]
     case.ready = READY_RANDOM
     rng = case.rng
     if wrap:
@@ -843,36 +849,38 @@ def case_review():
     return case
 
 
+def skew_bounded_skp(lead, low, high):
+    """SKP counts of 1 to 4 that keep the lanes between low and high words apart at each SKP_END."""
+    totals = list(lead)
+
+    def counts(rng):
+        while True:
+            result = [rng.randint(1, 4) for _ in range(ln.LANES)]
+            after = [total + count for total, count in zip(totals, result)]
+            if low <= max(after) - min(after) <= high:
+                break
+        totals[:] = after
+        return result
+    return counts
+
+
 def case_drift():
+    # lanes 300 ppm fast for about 7 us gain two words on core_clk and pass every phase against it, with
+    # the lanes 6 to 8 words apart. This shows steady flow at the skew limit but not the margin of the lane
+    # buffers, since a design that wrote every SKP word would fill one only after about 170 us.
     case = Case("drift", 1112)
+    case.flags = FLAG_STRICT_ORDER
     case.ppm = [300] * ln.LANES
     case.phase = [250] * ln.LANES
-    # lane 3 starts 52 words late, so the other lane buffers run near full
-    case.lead = [4, 4, 4, 56]
-    case.time_limit_us = 80
+    case.lead = [2, 2, 2, 9]
+    case.time_limit_us = 12
     rng = case.rng
-    partner = case.partner(os_every=0)
+    partner = case.partner(skp_counts=skew_bounded_skp(case.lead, 6, MAX_SKEW))
     start(case, partner)
-    paced_traffic(partner, rng, 4)
-    partner.flush()
-
-    # idle flits between ordered sets, repeated by the bench; every lane gets the same SKP words per copy
-    partner.ordered_set([1, 2, 1, 1])
-    loop = case.mark("loop")
-    for copy in range(2):
-        if copy == 1:
-            loop_end = case.mark("loop")
-        partner.ordered_set([1, 2, 1, 2])
-        for _ in range(32):
-            partner.idle()
-        partner.ordered_set([2, 1, 2, 1])
-        for _ in range(32):
-            partner.idle()
-    case.events.append((EV_LOOP_START, 73, loop))
-    case.events.append((EV_LOOP_END, 0, loop_end))
-    partner.ordered_set([1, 1, 1, 1])
     partner.dllp_source = random_dllp(rng)
-    paced_traffic(partner, rng, 12)
+    for os_every, flits in ((16, 160), (256, 512), (32, 160)):
+        partner.os_every = os_every
+        paced_traffic(partner, rng, flits)
     partner.dllp_source = None
     finish(case, partner)
     return case

@@ -1,6 +1,8 @@
 import random
+import tempfile
 import unittest
 
+import cases
 import flit as fl
 import lanes as ln
 import tlp as tl
@@ -161,6 +163,23 @@ class ReceiverTest(unittest.TestCase):
         for dws, rules in cases:
             self.assertEqual(tl.decode(dws, 2)["malformed"], rules)
         self.assertEqual(tl.decode(tl.make_tlp(rng, 0x40, 33), 0)["malformed"], [4])
+
+
+class CaseTest(unittest.TestCase):
+    def skewed_case(self, skew):
+        case = cases.Case("skew", 10)
+        case.lead = [2, 2, 2, 2 + skew]
+        partner = case.partner(os_every=0)
+        cases.start(case, partner)
+        partner.tlp(0x40, 8)
+        cases.finish(case, partner)
+        return case
+
+    def test_skew_limit(self):
+        with tempfile.TemporaryDirectory() as out:
+            cases.write(self.skewed_case(cases.MAX_SKEW), out)
+            with self.assertRaises(AssertionError):
+                cases.write(self.skewed_case(cases.MAX_SKEW + 1), out)
 
 
 if __name__ == "__main__":

@@ -17,8 +17,10 @@ starts with a comment line naming the generator and the case. The testbench
 | `rack.hex` | one `tx_rack` event, as above |
 | `fc.hex` | one `tx_fc` event: bits 21:20 type, 19:12 header credits, 11:0 data credits |
 | `events.hex` | one bench action: bits 159:152 kind, 151:128 argument, and for each lane the PHY word index at which it applies |
-| `meta.hex` | counts, flags, expected counters and final state, lane clock offsets and the time limit |
+| `meta.hex` | counts, flags, expected counters and final state, lane clock offsets, the time limit and the window of the rate measurement |
 
+The lanes of every case lie at most 8 lane words apart at each SKP_END, the
+skew that the deskew tolerates, and the generator stops on a case beyond that.
 A session is the traffic between two resets of the core. The expected TLPs of
 a session are compared per class in order; TLPs of a session cut by a core
 reset may end early.
@@ -35,4 +37,10 @@ reset may end early.
 | `ppm_fast`, `ppm_slow` | lanes 600 ppm fast and slow with lane skew; the slow case drops `rx<i>_valid` now and then and passes sequence number 1023 |
 | `malformed` | malformed TLPs of each rule, at every MPS, with random `m_axis_tready` |
 | `review` | eleven 5-DW reads in one flit, and TLPs across a flit whose Ack was lost |
-| `drift` | lanes 300 ppm fast for about 40 us with lane 3 starting 52 words late |
+| `drift` | lanes 300 ppm fast for about 7 us with lane 3 starting 7 words late and the lanes kept 6 to 8 words apart, SKP ordered sets 16 to 256 flits apart |
+
+The `drift` case runs long enough for the lane clocks to gain two words on
+`core_clk`, so the lanes pass every phase against it, and it shows that flits
+keep flowing at the skew limit with no Nak and no TLP lost. It cannot show the
+margin of the lane buffers. A design that wrote every SKP word into its lane
+buffer would fill it only after about 170 us at 300 ppm, far beyond the run.

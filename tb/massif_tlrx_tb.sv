@@ -22,6 +22,7 @@ module massif_tlrx_tb;
   localparam int EV_APB_RESET = 12;
   localparam int EV_MPS = 13;
   localparam int EV_CHECKPOINT = 14;
+  localparam int EV_CORE_RESET_AT = 15;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -369,6 +370,23 @@ module massif_tlrx_tb;
     core_rst_n = 1'b0;
     repeat (cycles) @(posedge core_clk);
     #1;
+    core_rst_n = 1'b1;
+    session++;
+    core_reset_active = 0;
+  endtask
+
+  // released just after the edge at which a lane presents one PHY word, held at least 8 core cycles
+  task automatic reset_core_at(input int lane, input int index);
+    int cycles;
+    core_reset_active = 1;
+    core_rst_n = 1'b0;
+    if (lane_position[lane] > index) fail($sformatf("core reset starts after lane %0d word %0d", lane, index));
+    cycles = core_reset_edges;
+    while (lane_position[lane] <= index) begin
+      @(posedge rx_clk[lane]);
+      #1;
+    end
+    if (core_reset_edges - cycles < 8) fail($sformatf("core reset held %0d cycles", core_reset_edges - cycles));
     core_rst_n = 1'b1;
     session++;
     core_reset_active = 0;
@@ -932,6 +950,10 @@ module massif_tlrx_tb;
           EV_LANE_RESET: reset_lane(arg, 10);
           EV_CORE_RESET: fork
             reset_core(10);
+            core_reset_probe();
+          join
+          EV_CORE_RESET_AT: fork
+            reset_core_at(arg >> 20, arg & 32'hFFFFF);
             core_reset_probe();
           join
           EV_APB_RESET: reset_apb(10);

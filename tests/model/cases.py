@@ -28,6 +28,7 @@ EV_POOL = 11
 EV_APB_RESET = 12
 EV_MPS = 13
 EV_CHECKPOINT = 14
+EV_CORE_RESET_AT = 15
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -87,7 +88,7 @@ def model(case, received=None):
     """Expected outputs from the flits of the stream, or from the flits after the lanes, one receiver per session."""
     sessions = [Receiver(case.mps)]
     mps = case.mps
-    core_reset_marks = {mark for kind, arg, mark in case.events if kind == EV_CORE_RESET}
+    core_reset_marks = {mark for kind, arg, mark in case.events if kind in (EV_CORE_RESET, EV_CORE_RESET_AT)}
     mps_marks = {mark: arg & 3 for kind, arg, mark in case.events if kind == EV_MPS}
     live = True
     flit_index = 0
@@ -216,6 +217,8 @@ def write(case, out, lane_check_enabled=True):
             arg = posted
         elif kind == EV_MPS:
             arg = (arg & 3) | (total << 2)
+        elif kind == EV_CORE_RESET_AT:
+            arg = release_word(case, index_of, marks, *arg)
         value = (1 << 171) | (nak << 170) | (expected << 160)
         value |= (kind << 152) | ((arg & 0xFFFFFF) << 128)
         for lane in range(ln.LANES):
@@ -504,6 +507,27 @@ def case_fec():
     partner.corrupt_next(correctable(rng, (2,)))
     partner.replay((partner.seq - 2) % 1024, (partner.seq - 1) % 1024)
     paced_traffic(partner, rng, 4)
+
+    # seven payload DW of a write carried across the end of an accepted flit, then the next flit bad and
+    # replayed, so the unpacker resumes from the saved remainder; three flits a round step through all
+    # eight flit buffer slots
+    for _ in range(8):
+        partner.flush()
+        while partner.position() < 36:
+            random_tlp(partner, rng)
+        if partner.position() > 49:
+            partner.flush()
+        partner.nop(49 - partner.position())
+        # bit 12 of every payload DW is cleared so that a carried bit stuck at 1 is seen
+        payload = bytearray(rng.getrandbits(8) for _ in range(64))
+        for dw in range(16):
+            payload[4 * dw + 1] &= 0xEF
+        partner.tlp(0x40, 16, payload=bytes(payload))
+        first = partner.seq
+        partner.corrupt_next(uncorrectable(rng))
+        partner.flush()
+        partner.replay(first, first)
+    paced_traffic(partner, rng, 2)
     partner.dllp_source = None
     finish(case, partner)
     return case
@@ -592,12 +616,19 @@ def case_pools():
         partner.tlp(0x4A, 8 * blocks)
     partner.align(8)
     pairs = 0
-    while pairs < 24:
+    while pairs < 12:
         if partner.position() > 52:
             partner.nop(fl.TLP_DW - partner.position())
             continue
         partner.tlp(0x4A, 1)
         pairs += 1
+    # two-block completions whose blocks both complete in their last beat, with the full bank unable to
+    # take either
+    for _ in range(6):
+        partner.align(8)
+        if partner.position() > 40:
+            partner.nop(fl.TLP_DW - partner.position())
+        partner.tlp(0x4A, 12)
     partner.flush()
     partner.idle()
     case.event(EV_STOP, 600)
@@ -647,9 +678,59 @@ def case_resets():
     # the apb domain alone
     case.event(EV_APB_RESET)
     paced_traffic(partner, rng, 8, beats_per_flit=4)
+    # the bench reaches the next event only after the register probes of the resets above
+    paced_traffic(partner, rng, 30, beats_per_flit=4)
     partner.dllp_source = None
+
+    # the core again, released as lane 1 presents the last SKP word of an ordered set; that set has one
+    # SKP word on lane 1 and ends at least three words later on the others, so they find bit lock in it
+    # and lane 1 only in the next set, and the flits between the two sets are lost
+    partner.flush()
+    partner.idle()
+    reset_mark = case.mark()
+    partner.idle()
+    partner.idle()
+    while True:
+        ends = lane_ends(case)
+        ahead = [end - ends[1] for end in ends]
+        if min(ahead) >= 0:
+            break
+        partner.ordered_set([4 if lag < 0 else 1 for lag in ahead])
+        partner.idle()
+    counts = [1 if lane == 1 else max(1, 4 - ahead[lane]) for lane in range(ln.LANES)]
+    set_mark = case.mark()
+    partner.ordered_set(counts)
+    case.event(EV_CORE_RESET_AT, (set_mark, 1, counts), reset_mark)
+    lost = case.partner(os_every=0)
+    lost.tag = 0x4000
+    paced_traffic(lost, rng, 3, beats_per_flit=4)
+    lost.flush()
+    case.mark("session")
+    partner = case.partner(os_every=12, skp_counts=balanced_skp())
+    partner.tag = 0xC000
+    partner.ordered_set()
+    paced_traffic(partner, rng, 6, beats_per_flit=4)
     finish(case, partner)
     return case
+
+
+def lane_ends(case):
+    """PHY word index, less one, at which the next aligned word of each lane ends."""
+    return [case.lead[lane] + len(ln.lane_words(case.stream, lane)[0]) for lane in range(ln.LANES)]
+
+
+def release_word(case, index_of, marks, set_mark, lane, counts):
+    """Word of the lane after which the core reset is released: its last SKP word ends two words later."""
+
+    def last_skp(other):
+        aligned = marks[other][set_mark] + counts[other] - 1
+        return index_of[other][case.lead[other] + aligned + 1]
+
+    release = last_skp(lane) - 2
+    for other in range(ln.LANES):
+        if other != lane:
+            assert last_skp(other) >= release + 5, "%s: lane %d locks before the release" % (case.name, other)
+    return (lane << 20) | release
 
 
 def case_registers():
@@ -798,6 +879,30 @@ def case_malformed():
             partner.tlp(tlp_type, limit)
             partner.tlp(tlp_type, limit - 1)
         paced_traffic(partner, rng, 2, beats_per_flit=4)
+
+    # rule 1 on a prefix: type bit 7 set but not a local prefix, as each of up to three prefixes, at
+    # every DW of a beat
+    bad_types = (0x80, 0x8C, 0x8E, 0x9D, 0xCD, 0xFF)
+    for offset in range(8):
+        for count, bad in ((1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (3, 2)):
+            if partner.position() > 44:
+                partner.flush()
+            partner.align(8, offset)
+            dws = tl.make_tlp(rng, rng.choice((0x40, 0x03, 0x4A)), 1, prefixes=count, tag=partner.new_tag())
+            dws[bad] = (dws[bad] & ~0xFF) | rng.choice(bad_types)
+            partner.send(dws)
+            if rng.random() < 0.5:
+                neighbours()
+
+    # prefix chains that fill a beat: four local prefixes in DW 55 to 58 before a base in the next flit,
+    # and ten from the last DW of a beat, which rule 3 makes malformed
+    partner.flush()
+    partner.nop(55)
+    partner.tlp(0x40, 2, prefixes=4)
+    neighbours()
+    partner.align(8, 7)
+    partner.tlp(0x03, 1, prefixes=10)
+    neighbours()
     partner.dllp_source = None
     finish(case, partner)
     return case

@@ -622,12 +622,25 @@ core register while that flag is set, or when the core enters reset during the a
 ``apb_pslverr`` and has no effect. After its reset the core serves a request
 only once it has seen the request low.
 
-Pipeline models
----------------
+Write queues and egress
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The Ack/Nak replay protocol and the core pipeline from result to commit,
-rollback, egress and credit return are model-checked before their RTL. The
-models and their findings are described in the section on protocol models.
+A commit can come while a committed TLP's header or first block still waits
+in a write queue. Egress therefore never chooses a TLP whose header or first
+block write is still queued, and its later blocks are written before their
+beats are read, because a commit comes at least two cycles after the flit's
+last event. Writes of discarded TLPs stay queued and land in free rows, which
+is harmless because the queues keep their order. A TLP enters its ordering
+queue with its last block event, or with its header event when it has no
+data. Its blocks and slot are freed and its credits added to ``tx_cred_*`` in
+the cycle after egress reads it from the pool.
+
+The pool takes the events of a cycle together. With one pop per free list in
+each cycle, a beat that needs two blocks while one bank is empty waits until
+egress frees a block there, even though the pool as a whole has room. This is
+a stall and not a deadlock, and the protocol model shows that it ends.
+
+.. include:: models.rst
 
 Unit interfaces
 ---------------
@@ -734,7 +747,8 @@ signal                    from        width       meaning
 
 The events of one cycle and ``up_flit_end`` are taken together. When
 ``pm_event_ready`` is 0 the unpacker keeps them and holds. The flit checker
-commits or rolls back a flit only after ``pm_flit_done`` for it.
+commits a flit only after ``pm_flit_done`` for it, and rolls back without
+waiting for it.
 
 Core registers
 ~~~~~~~~~~~~~~

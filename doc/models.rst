@@ -1,7 +1,7 @@
 Protocol models
 ---------------
 
-Two Murphi models check the protocols of the block before their RTL. The
+Two Murphi models check the protocols of the block. The
 replay model covers the Ack/Nak protocol between the link partner's
 transmitter, the link and the flit checker. The pipeline model covers the core
 pipeline cycle by cycle, from the flit result to commit, rollback, egress, the

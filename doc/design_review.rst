@@ -44,7 +44,7 @@ DR8    Slots tied to banks by parity stall two     minor     The bank for DW 0 t
        in one beat stall too.                                header write queue.
 DR9    IR drop judged at 0.7 V understates the     minor     Static IR drop is judged at SS with 2.5 mW   signoff ``ir``
        drop at 0.63 V.                                       per SRAM, fixed in the limits.
-DR10   An 8 ns core reset falls between           minor     A core reset sets a flag in the              ``+test=resets``
+DR10   An 8 ns core reset falls between            minor     A core reset sets a flag in the              ``+test=resets``
        ``apb_clk`` edges and a pending access                ``apb_clk`` domain asynchronously, and the
        ends with OKAY.                                       core serves a request only after seeing it
                                                              low.
@@ -58,7 +58,7 @@ Second review
 =====  ==========================================  ========  ===========================================  ==============================
 item   failing case                                severity  fix                                          covered by
 =====  ==========================================  ========  ===========================================  ==============================
-R1     Lanes 300 ppm fast. If the core side        serious   Each lane receiver writes only the SKP_END   ``+test=ppm``
+R1     Lanes 300 ppm fast. If the core side        serious   Each lane receiver writes only the SKP_END   ``+test=drift``
        removes SKP words, it still takes one                 word of a SKP OS and drops the SKP words,
        word a cycle and the lane buffer fills.               so both pointers move by one.
        Jumping over SKP words breaks the Gray
@@ -67,10 +67,10 @@ R2     A replayed flit arrives when every slot     serious   The unpacker holds 
        and block holds committed data. The pop               give a block or slot, until the pending      ``model/pipeline.m``
        of an empty ring overwrites a committed               results roll it back.
        block.
-R3     Eleven 5-DW headers in one flit need both   serious   The unpacker holds while the header write    ``+test=np_ok``;
+R3     Eleven 5-DW headers in one flit need both   serious   The unpacker holds while the header write    ``+test=review``;
        banks each, so three are left after beat              queue cannot take the beat's headers, and    ``model/pipeline.m``
        4 with a queue of two.                                continues from the flit buffer.
-R4     A duplicate of flit 19 is unpacked as the   serious   Every dropped flit, duplicates included,     ``+test=replay``;
+R4     A duplicate of flit 19 is unpacked as the   serious   Every dropped flit, duplicates included,     ``+test=review``;
        continuation of a TLP that straddles into             restores the pools and the unpacker to its   ``model/pipeline.m``
        flit 20, and flit 20 commits wrongly                  checkpoint, and unpacking restarts with the
        framed TLPs.                                          next flit from the flit buffer.

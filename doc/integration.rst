@@ -87,18 +87,18 @@ measured by the bench's latency run. The limit is 13.
 Floorplan and pins
 ------------------
 
-==========================  ==============================================
-ports                       edge
-==========================  ==============================================
-``rx<i>_*``                 bottom edge of the right arm, lane 0 at the
-                            left, in lane order
-``m_axis_*``, ``hif_np_ok`` left edge
-``tx_ack_*``, ``tx_rack_*``, bottom edge of the notch
-``tx_fc_*``
-``tx_cred_*``               left edge of the notch
-``core_clk``, ``apb_clk``,  top edge of the left arm
-``apb_*``
-==========================  ==============================================
+============================  ==============================================
+ports                         edge
+============================  ==============================================
+``rx<i>_*``                   bottom edge of the right arm, lane 0 at the
+                              left, in lane order
+``m_axis_*``, ``hif_np_ok``   left edge
+``tx_ack_*``, ``tx_rack_*``,   bottom edge of the notch
+``tx_fc_*``                   
+``tx_cred_*``                 left edge of the notch
+``core_clk``, ``apb_clk``,    top edge of the left arm
+``apb_*``                     
+============================  ==============================================
 
 The notch has no rows, no power grid and a full routing blockage, so the
 transmit block can be placed there with its own grid. Signals use M1 to M7.

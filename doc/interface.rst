@@ -133,33 +133,33 @@ and ends without error. ``apb_pstrb`` selects the bytes written. An access to a
 core register while the core is in reset, or when the core enters reset during
 the access, ends with ``apb_pslverr`` and has no effect.
 
-=========  ================  ======  ==============  =============================================
-address    name              access  reset           fields
-=========  ================  ======  ==============  =============================================
-``0x000``  ``ID``            RO      ``0x544C5258``  block identifier
-``0x004``  ``RESET_STATUS``  RO/W1C  0               [0] core in reset (RO), [1] core reset seen
-                                                     since last cleared (W1C), set when the core
-                                                     enters reset while the APB side is out of
-                                                     its own reset
-``0x100``  ``CONTROL``       RW      2               [1:0] MPS: 0 128 bytes, 1 256 bytes, 2 and 3
-                                                     512 bytes
-``0x104``  ``LINK_STATUS``   RO      ``0x010``       [3:0] lane aligned, [13:4] expected
-                                                     sequence number, [14] Nak pending
-``0x108``  ``IRQ_STATUS``    W1C     0               [0] bad flit, [1] corrected flit, [2] gap,
-                                                     [3] duplicate, [4] flit buffer overflow,
-                                                     [5] malformed TLP
-``0x10C``  ``IRQ_ENABLE``    RW      0               [5:0] enables for ``IRQ_STATUS``
-``0x110``  ``CNT_BAD``       RC      0               [15:0] bad flits
-``0x114``  ``CNT_CORRECTED`` RC      0               [15:0] accepted flits that were corrected
-``0x118``  ``CNT_GAP``       RC      0               [15:0] gap results
-``0x11C``  ``CNT_DUPLICATE`` RC      0               [15:0] duplicate results
-``0x120``  ``CNT_OVERFLOW``  RC      0               [15:0] flits dropped for a full flit buffer
-``0x124``  ``CNT_MALFORMED`` RC      0               [15:0] malformed TLPs
-``0x128``  ``CNT_ACCEPT``    RC      0               [15:0] accepted payload flits
-``0x130``  ``POOL_STATUS``   RO      see fields      [7:0] free blocks of bank 0 (128 at reset),
-                                                     [15:8] free blocks of bank 1 (128), [22:16]
-                                                     free header slots (64)
-=========  ================  ======  ==============  =============================================
+=========  ==================  ======  ==============  =============================================
+address    name                access  reset           fields
+=========  ==================  ======  ==============  =============================================
+``0x000``  ``ID``              RO      ``0x544C5258``  block identifier
+``0x004``  ``RESET_STATUS``    RO/W1C  0               [0] core in reset (RO), [1] core reset seen
+                                                       since last cleared (W1C), set when the core
+                                                       enters reset while the APB side is out of
+                                                       its own reset
+``0x100``  ``CONTROL``         RW      2               [1:0] MPS: 0 128 bytes, 1 256 bytes, 2 and 3
+                                                       512 bytes
+``0x104``  ``LINK_STATUS``     RO      ``0x010``       [3:0] lane aligned, [13:4] expected
+                                                       sequence number, [14] Nak pending
+``0x108``  ``IRQ_STATUS``      W1C     0               [0] bad flit, [1] corrected flit, [2] gap,
+                                                       [3] duplicate, [4] flit buffer overflow,
+                                                       [5] malformed TLP
+``0x10C``  ``IRQ_ENABLE``      RW      0               [5:0] enables for ``IRQ_STATUS``
+``0x110``  ``CNT_BAD``         RC      0               [15:0] bad flits
+``0x114``  ``CNT_CORRECTED``   RC      0               [15:0] accepted flits that were corrected
+``0x118``  ``CNT_GAP``         RC      0               [15:0] gap results
+``0x11C``  ``CNT_DUPLICATE``   RC      0               [15:0] duplicate results
+``0x120``  ``CNT_OVERFLOW``    RC      0               [15:0] flits dropped for a full flit buffer
+``0x124``  ``CNT_MALFORMED``   RC      0               [15:0] malformed TLPs
+``0x128``  ``CNT_ACCEPT``      RC      0               [15:0] accepted payload flits
+``0x130``  ``POOL_STATUS``     RO      see fields      [7:0] free blocks of bank 0 (128 at reset),
+                                                       [15:8] free blocks of bank 1 (128), [22:16]
+                                                       free header slots (64)
+=========  ==================  ======  ==============  =============================================
 
 Counters saturate at ``0xFFFF``. A write that selects byte 0 or byte 1 clears
 a counter (RC), and a read leaves it unchanged. ``RESET_STATUS[0]`` reads 1

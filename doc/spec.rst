@@ -387,17 +387,17 @@ flit order.
 
 The final result of a flit is one of:
 
-==============  ==========================================================  ==============
-result          condition                                                   pools
-==============  ==========================================================  ==============
-accept          payload flit, CRC good, sequence number equal to expected   commit
-idle            idle flit, CRC good, no Nak pending                         commit
-idle (Nak)      idle flit, CRC good, a Nak pending                          rollback
-duplicate       payload flit, CRC good, (expected - seq) mod 1024 in 1..511 rollback
-gap             payload flit, CRC good, any other sequence number           rollback
-bad             CRC bad after correction, uncorrectable syndrome, an        rollback
-                incomplete flit, or a flit dropped for a full flit buffer
-==============  ==========================================================  ==============
+==============  ============================================================  ==============
+result          condition                                                     pools
+==============  ============================================================  ==============
+accept          payload flit, CRC good, sequence number equal to expected     commit
+idle            idle flit, CRC good, no Nak pending                           commit
+idle (Nak)      idle flit, CRC good, a Nak pending                            rollback
+duplicate       payload flit, CRC good, (expected - seq) mod 1024 in 1..511   rollback
+gap             payload flit, CRC good, any other sequence number             rollback
+bad             CRC bad after correction, uncorrectable syndrome, an          rollback
+                incomplete flit, or a flit dropped for a full flit buffer     
+==============  ============================================================  ==============
 
 While a Nak is pending, an idle flit is rolled back like a duplicate, because
 the link partner can send an idle flit between the last accepted flit and a
@@ -552,14 +552,14 @@ blocks against ``ceil(L/16)`` data credits, so it wastes at most 16 bytes of a
 block. Its data credits C must satisfy ``16 C + 16 x 32 <= 4096``, so C is at
 most 224. The transmit block advertises these limits:
 
-================  =======  ======
-credit            header   data
-================  =======  ======
-posted            4        16
-non-posted        4        16
-shared (P, NP)    24       192
-completion        infinite infinite
-================  =======  ======
+================  =========  ======
+credit            header     data
+================  =========  ======
+posted            4          16
+non-posted        4          16
+shared (P, NP)    24         192
+completion        infinite   infinite
+================  =========  ======
 
 When egress sends a posted or non-posted TLP, its header credit and its
 ``ceil(L/16)`` data credits are added to the running totals ``tx_cred_*``

@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/massif_tlrx.toml
 BUILD := build
 
-.PHONY: all ci bench mutants early signoff cases model-test
+.PHONY: all ci function bench mutants early signoff cases model-test
 
 all: place
 
@@ -27,7 +27,13 @@ mutants:
 early: place
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --early $(BUILD)/massif_tlrx/4_place.odb --out $(BUILD)/signoff/early
 
-ci: model-test mutants place flow-check early
+# CI places without timing-driven mode, which takes over an hour at this size;
+# the timing-driven placement is judged in full runs
+ci: model-test function
+	$(MAKE) flow-check flow-check-fault early PLACE_TIMING=0 THREADS=$(THREADS)
+
+function:
+	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full

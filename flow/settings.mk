@@ -1,0 +1,54 @@
+# platform
+PLATFORM_DIR          := $(FLOW_HOME)/platforms/asap7
+LIB_DIR               := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF              := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS               := L R SL
+CELL_LEFS             := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_NAMES           := fakeregfile_64x64 fakeregfile_128x64
+MACRO_LEFS            := $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS            := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+cell_libs              = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                           INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                           SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib,\
+                           $(LIB_DIR)/asap7sc7p5t_$(group)))
+SLOW_LIBS             := $(call cell_libs,SS) $(MACRO_LIBS)
+SITE                  := asap7sc7p5t
+TAP_CELL              := TAPCELL_ASAP7_75t_L
+
+# synthesis, at the slow corner
+CLOCK_PERIOD_PS       := 1000
+DONT_USE_CELLS        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* BUFx*_ASAP7_75t_SL INVx*_ASAP7_75t_SL
+TIE_HIGH              := TIEHIx1_ASAP7_75t_L H
+TIE_LOW               := TIELOx1_ASAP7_75t_L L
+BUFFER_CELL           := BUFx2_ASAP7_75t_L A Y
+SLVT_MAX_PCT          := 35
+
+# floorplan
+UTILIZATION           := 52
+UTILIZATION_BAND      := 6
+CELL_GROWTH           := 1.12
+NOTCH_X               := 0.35
+NOTCH_Y               := 0.50
+CORE_MARGIN           := 2.16
+MACRO_HALO            := 2.0
+MACRO_CHANNEL         := 10.0
+MACRO_GAP             := 3.0
+FENCE_DENSITY         := 0.55
+PIN_LAYER_H           := M4
+PIN_LAYER_V           := M5
+
+# power grid
+STRAP_PITCH           := 10.8
+MESH_PITCH            := 21.6
+
+# placement and scan
+PLACE_DENSITY         := 0.60
+PLACE_TIMING          := 1
+PLACE_TIMING_OVERFLOW := 25
+MIN_LAYER             := M2
+MAX_LAYER             := M7
+CLOCK_MIN_LAYER       := M4
+CLOCK_LAYER           := M5
+SYNC_FIRST_STAGE      := _sync[0-9]*/stage1
+SCAN_BAND             := 10.8
+ASYNC_INPUTS          := *_rst_n

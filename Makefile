@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/massif_tlrx.toml
 BUILD := build
 
-.PHONY: all ci function bench mutants early signoff cases model-test
+.PHONY: all ci function bench mutants early signoff cases model-test picture
 
 all: place
 
@@ -37,3 +37,12 @@ function:
 
 signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+# layout picture for the README, made from the placed database (or another one by PICTURE_DB)
+PICTURE_DB ?= $(BUILD)/massif_tlrx/4_place.odb
+picture:
+	mkdir -p $(BUILD)/picture
+	INPUT=$(PICTURE_DB) OUTPUT=$(BUILD)/picture/layout.def openroad -no_init -exit -threads $(THREADS) \
+	  -log $(BUILD)/picture/write_def.log flow/write_def.tcl
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/picture/layout.def PNG=doc/layout.png \
+	  klayout -zz -r flow/picture.py > $(BUILD)/picture/klayout.log 2>&1

@@ -131,10 +131,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/func.sdc",
-      "constraints/shift.sdc",
       "constraints/crossings.sdc"
     ]
   },

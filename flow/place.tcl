@@ -3,12 +3,9 @@ source $::env(FLOW_DIR)/timing.tcl
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The timing-driven repair is slow while the cells are still bunched: at 150,000 cells it took
-# an hour at 63% overflow and ten minutes at 19%, so it runs only once the spread is under way.
-set timing_driven {}
-if {$::env(PLACE_TIMING)} {
-  set timing_driven [list -timing_driven -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW)]
-}
+# The timing-driven mode repairs the whole netlist during placement: at 150,000 cells that
+# took 73 minutes against 4 without it, so PLACE_TIMING=0 serves for a quick look.
+set timing_driven [expr {$::env(PLACE_TIMING) ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement

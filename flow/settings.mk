@@ -44,7 +44,6 @@ MESH_PITCH            := 21.6
 # placement and scan
 PLACE_DENSITY         := 0.60
 PLACE_TIMING          := 1
-PLACE_TIMING_OVERFLOW := 25
 MIN_LAYER             := M2
 MAX_LAYER             := M7
 CLOCK_MIN_LAYER       := M4

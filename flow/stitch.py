@@ -51,14 +51,20 @@ def clock_root(inst):
 
 
 def successor(inst):
-    """The flop whose D follows this flop's QN directly or through one buffer or inverter."""
-    net = inst.findITerm("QN").getNet()
-    nets = [net]
-    for term in net.getITerms():
-        if term.isInputSignal() and len(signal_terms(term.getInst(), "INPUT")) == 1:
-            nets += [output.getNet() for output in signal_terms(term.getInst(), "OUTPUT") if output.getNet()]
-    found = [term.getInst() for each in nets for term in each.getITerms()
-             if term.getMTerm().getName() == "D" and is_scan_flop(term.getInst())]
+    """The flop whose D follows this flop's QN through buffers and inverters alone."""
+    nets, found = [inst.findITerm("QN").getNet()], []
+    for _ in range(8):
+        following = []
+        for net in nets:
+            for term in net.getITerms():
+                cell = term.getInst()
+                if not term.isInputSignal() or cell == inst:
+                    continue
+                if is_scan_flop(cell):
+                    found += [cell] if term.getMTerm().getName() == "D" else []
+                elif len(signal_terms(cell, "INPUT")) == 1:
+                    following += [output.getNet() for output in signal_terms(cell, "OUTPUT") if output.getNet()]
+        nets = following
     return found[0] if len(found) == 1 else None
 
 

@@ -642,6 +642,34 @@ a stall and not a deadlock, and the protocol model shows that it ends.
 
 .. include:: models.rst
 
+Size
+----
+
+``TLP_SLOTS`` is 2. One slot gives the fewest cells, but the unpacker then
+falls behind the line on beats with two TLP starts and the sustained rate is
+lost, and 3 slots add cells. The first synthesis gave these counts, including
+the buffers that synthesis inserts:
+
+=====================  ========
+unit                   cells
+=====================  ========
+``u_pool_manager``     82,261
+``u_unpacker``         35,459
+``u_flit_checker``     20,154
+``u_lane0`` .. ``3``   16,376
+``u_deskew``           2,375
+``u_core_registers``   1,070
+``u_apb``              386
+top and resets         32
+total                  158,113
+=====================  ========
+
+The block is about three times the plan's estimate of 50,000 cells. The
+outline is derived from this area: 22,944 um2 of cells after the scan swap and
+5,056 um2 of macros at 52% utilization of the L, with the notch taking a third
+of the bounding box, give a 303.48 um square with the notch from x 105.84 um
+and y 152.28 um.
+
 Unit interfaces
 ---------------
 

@@ -665,10 +665,11 @@ total                  158,113
 =====================  ========
 
 The block is about three times the plan's estimate of 50,000 cells. The
-outline is derived from this area: 22,944 um2 of cells after the scan swap and
-5,056 um2 of macros at 52% utilization of the L, with the notch taking a third
-of the bounding box, give a 303.48 um square with the notch from x 105.84 um
-and y 152.28 um.
+outline is derived from this area: 22,944 um2 of cells after the scan swap,
+grown by 12% for repair buffers and clock trees, and 5,056 um2 of macros at 52%
+utilization of the L, with the notch taking a third of the bounding box, give
+a 303.48 um square with the notch from x 105.84 um and y 152.28 um. The placed
+cells, before that growth, fill 47.4% of the L.
 
 Unit interfaces
 ---------------

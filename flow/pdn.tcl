@@ -29,12 +29,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE \
   -orient {R0 MY} -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.192 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid sram -layers {M7 M8}
+if {$::env(SRAM_M6_PITCH) > 0} {
+  add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(SRAM_M6_PITCH) -offset 0.5
+}
+if {$::env(SRAM_M7_PITCH) > 0} {
+  add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.192 -pitch $::env(SRAM_M7_PITCH) -offset 0.5
+  add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid sram -layers {M7 M8}
+}
 
 pdngen
 

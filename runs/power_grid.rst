@@ -47,3 +47,33 @@ solved to 1.77% on VSS.
 These are figures of the old netlist's power on a regridded copy whose signal
 wiring was left as routed. The grid was not checked for DRC or for its effect
 on routing in these runs; the next full pass on the frozen RTL measures both.
+
+The SRAMs' own straps
+---------------------
+
+The chosen grid closes much of M6 and M7 over the SRAMs: a VDD and VSS pair
+of M6 straps every 1.08 um covers 62% of that layer there, and the M7 pair
+every 2.16 um 59%. Two lighter macro grids were solved in the same way, with
+the chosen core grid and feed points (``SRAM_M6_PITCH`` and ``SRAM_M7_PITCH``
+in ``flow/settings.mk``; 0 leaves the layer out):
+
+===========================================  ========  ========
+macro straps                                 VDD drop  VSS drop
+===========================================  ========  ========
+M5 1.08 um, M6 1.08 um, M7 2.16 um (chosen)  2.17%     1.77%
+M5 1.08 um, M6 2.16 um, M7 4.32 um           2.42%     1.85%
+M5 1.08 um only                              2.75%     2.48%
+===========================================  ========  ========
+
+A macro grid with M6 straps but no M7 straps of its own failed the
+connectivity check, since its M6 straps then reach no M7.
+
+The lighter macro grids were also built on the clock-tree database of the
+later flow (``build/f1`` in the record of the frozen route) and taken into
+global routing. The routing resources barely moved: with no macro M6 or M7
+at all, M6 rose from 1.41 to 1.46 million tracks and M7 from 1.42 to 1.48
+million, against 1.56 and 1.57 million with the grid of the first pass. A
+global-routing probe of the same database then placed 74,000 of its 77,000
+overflowing edges in the four lane fences (see the record of the frozen
+route), not over the SRAMs. The macro straps are therefore not what slowed
+that global routing, and the grid keeps them.

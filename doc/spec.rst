@@ -685,7 +685,8 @@ Floorplan, clock trees and power
 
 The block is an L. The transmit block's notch at the top right has no rows, no
 power grid and a full routing blockage. The right arm holds the lane receivers
-along its bottom edge, each in an exclusive fence in lane order, the four lane
+along its bottom edge, each in an exclusive fence in lane order sized for 25%
+cell density, the four lane
 buffers as two facing pairs above them, and the deskew and flit checker with
 the flit buffer toward the elbow. The unpacker sits at the elbow. The left arm
 holds the header and payload banks as facing pairs around pin channels, the

@@ -33,7 +33,7 @@ CORE_MARGIN           := 2.16
 MACRO_HALO            := 2.0
 MACRO_CHANNEL         := 10.0
 MACRO_GAP             := 3.0
-FENCE_DENSITY         := 0.40
+FENCE_DENSITY         := 0.25
 PIN_LAYER_H           := M4
 PIN_LAYER_V           := M5
 

@@ -191,6 +191,45 @@ would not have ended within the session.
    [INFO GRT-0101] Running extra iterations to remove overflow.
    [INFO GRT-0102] Start extra iteration 8/50
 
+Global routing of the later flow: the lane fences
+-------------------------------------------------
+
+A probe of the clock-tree database of commit 834fcfb ran the flow's repair of
+``scan_en`` and ``test_mode``, then global routing with three extra
+iterations, congestion allowed, and its congestion report. It ended with
+77,431 overflowing edges and 2.56 million um of wire, against none and 1.96
+million for the placement of 3358bbf. 74,000 of those edges lay in the four
+lane fences at the bottom of the right arm. Between its extra iterations the
+router also dropped the clock root rule of one lane clock net after another
+and ran its iterations again for each, which is why the flow's global
+routing with 50 iterations ran for hours.
+
+The cause is the step after global placement. The fences are placement
+blockages while global placement runs, so every lane cell lies outside its
+fence, and the step then set each on the nearest point inside: the lanes
+piled up along their fences' edges. The step now spreads each lane's cells
+over its fence by rank, in strips of equal count, which keeps their order and
+gives the fence an even density. Re-spreading the lanes of the same database
+in place cut the probe's overflow to 55,636, still inside the fences, whose
+lane cells then stood at 39% density. The fences are therefore now sized for
+25% (``FENCE_DENSITY``; 46.1 by 49.7 um instead of 46.1 by 32.4 um).
+
+Both changes were judged on quick placements (``PLACE_TIMING=0``), with the
+same probe on the legalized placement and the clock and other nets of more
+than 400 pins left out, since no tree is built yet:
+
+================================================  ========  ============  =========
+placement                                         overflow  in the lanes  wire (um)
+================================================  ========  ============  =========
+quick placement of 32826cb: 39%, nearest point    122,949   100,964       2,711,031
+quick placement with 25% fences spread by rank    12,804    0             2,159,868
+================================================  ========  ============  =========
+
+The overflow left after three iterations lies in the left arm, around the
+pool manager, in both. ``flow-check`` passed on the new quick placement
+(47.8% of the L, 29.6% SLVT, 25,144 scan flops in 16 chains, no failures).
+A timing-driven placement with the new fences has not been run yet.
+
 CI rehearsal
 ------------
 

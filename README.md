@@ -130,14 +130,21 @@ Flat timing across a hierarchy does not apply, since the block is flat.
 - Detailed routing of the full block peaks at 44 to 49 GB on 6 and 10
   threads, so it must run with nothing else on the machine. On 6 threads its
   first iteration took 99 minutes; the whole run is estimated at four hours.
-- Global routing of the later flow's placement was much slower than before
-  (about 2.5 minutes for each of its extra iterations, against 3 minutes 22
-  seconds for the whole earlier global routing) and was stopped twice before
-  its overflow was read. The SRAMs' own M6 and M7 straps, which close most of the routing
-  over the macros, are the first suspect.
+- Global routing of the later flow's placement overflowed in the lane fences,
+  where the step after global placement had piled each lane's cells along its
+  fence's edge, and the router's loop of dropping clock root rules then made
+  it run for hours. The lane cells are now spread over their fences by rank
+  and the fences are sized for 25%; on quick placements a global-routing
+  probe's overflow fell from 122,949 edges to 12,804, none in the lanes
+  ([record](runs/frozen_route.rst)). A timing-driven placement with these
+  fences has not been run yet.
 - The later flow's placement reads -252 ps before the tree, against -11.8 ps
   for the placement of 3358bbf, and its bounded repair after the tree leaves
   -137.5 ps on 15 endpoints at the first payload bank's free-list fetch.
+  That free list's cells were spread with a standard deviation of 49 um in x
+  and y there, against 21 and 29 um in the placement of 3358bbf, so its fetch
+  paths cross the block; the lanes piled on their fence edges may have
+  pushed it there, which the next timing-driven placement will show.
 - `make eco` (one repair round on the routed database) is written but has not
   run end to end, and `make final` does not use it.
 - Setup after the clock tree reads about -350 ps before repair, most of it at

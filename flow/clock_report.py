@@ -15,6 +15,7 @@ clock_line = re.compile(r"clock (\S+) sinks (\d+) min (\S+) mean (\S+) max (\S+)
 failures = []
 rows = []
 slvt = None
+parasitics = {}
 
 for corner in CORNERS:
     path = Path(os.environ["REPORT_DIR"]) / f"clock_{corner}.rpt"
@@ -38,6 +39,8 @@ for corner in CORNERS:
                 failures.append(f"{corner}: {registers - clocked} of {registers} register clock pins take no clock")
         elif match := re.fullmatch(r"slvt (\S+) cells (\d+)", line):
             slvt = float(match[1])
+        elif match := re.fullmatch(r"parasitics (.+)", line):
+            parasitics[corner] = match[1]
         else:
             failures.append(f"{corner}: unparsed line '{line}'")
     if not counted:
@@ -70,6 +73,11 @@ for corner, clock, sinks, low, mean, high, skew in rows:
     print(f"{corner:6} {clock:9} {sinks:6d} {low:7.1f} {mean:7.1f} {high:7.1f} {skew:6.1f}")
 if slvt is not None:
     print(f"SLVT {slvt:.1f}% of the cells")
+for corner in CORNERS:
+    if corner in parasitics:
+        print(f"{corner} parasitics: {parasitics[corner]}")
+    else:
+        failures.append(f"{corner}: no parasitics line")
 for failure in failures:
     print(f"FAIL {failure}")
 print(f"clock-report: {len(failures)} failures")

@@ -8,13 +8,27 @@ foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
 source $::env(FLOW_DIR)/layer_rc.tcl
-estimate_parasitics -placement
+# the corner's extracted SPEF of a routed database where one is given, else a placement estimate
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  # a net the SPEF misses would be timed without wire, so any warning stops the report
+  utl::teeStringBegin
+  read_spef $::env(SPEF)
+  set spef_messages [utl::teeStringEnd]
+  if {[regexp -line {^.*WARNING.*$} $spef_messages warning]} {
+    error "read_spef $::env(SPEF): $warning"
+  }
+  set parasitics "SPEF [file tail $::env(SPEF)]"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 
 # The latency of a sink is taken midway between its early and late arrival, so that the
 # derates of the SDC do not widen the skew. SRAM clock pins are left out, because they hang
 # one stage early on purpose and are no register of the tree.
 set report [open $::env(OUTPUT) w]
 puts $report "corner $::env(CORNER)"
+puts $report "parasitics $parasitics"
 set clocks {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]

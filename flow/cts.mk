@@ -32,7 +32,11 @@ $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts
 CORNER_LIBS_SS := $(SLOW_LIBS)
 CORNER_LIBS_TT := $(TYPICAL_LIBS)
 CORNER_LIBS_FF := $(FAST_LIBS)
+CLOCK_SPEF_SS ?=
+CLOCK_SPEF_TT ?=
+CLOCK_SPEF_FF ?=
 clock_report = rm -f $(2)/clock_*.rpt && $(foreach corner,SS TT FF,INPUT=$(1) OUTPUT=$(2)/clock_$(corner).rpt CORNER=$(corner) \
+  SPEF="$(if $(3),$(CLOCK_SPEF_$(corner)))" \
   CORNER_LIBS="$(CORNER_LIBS_$(corner))" SDC_FILES="$(FUNC_SDC)" \
   $(OPENROAD) -log $(2)/clock_$(corner).log $(FLOW_DIR)/clock_report.tcl > /dev/null &&) \
   REPORT_DIR=$(2) python3 $(FLOW_DIR)/clock_report.py
@@ -40,7 +44,7 @@ clock_report = rm -f $(2)/clock_*.rpt && $(foreach corner,SS TT FF,INPUT=$(1) OU
 CLOCK_REPORT_DB ?= $(FLOW_BUILD)/5_cts.odb
 clock-report: $(CLOCK_REPORT_DB)
 	@mkdir -p $(REPORTS)
-	$(call clock_report,$<,$(REPORTS))
+	$(call clock_report,$<,$(REPORTS),spef)
 
 # clock-report must fail on a database with one register clocked through a long buffer chain
 clock-report-fault: $(FLOW_BUILD)/5_cts.odb

@@ -4,10 +4,14 @@ design = "design.json"
 # 160,000 cells take longer than the default time-outs allow
 patience = 3
 
+# the flow's build folder under judgement; make signoff passes the one it built
+[vars]
+flow = "massif_tlrx"
+
 [files]
-synth = "build/massif_tlrx/1_synth.v"
-odb = "build/massif_tlrx/6_final.odb"
-gds = "build/massif_tlrx/6_final.gds"
+synth = "build/$flow/1_synth.v"
+odb = "build/$flow/6_final.odb"
+gds = "build/$flow/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-SCAN_DB        ?= $(BUILD)/massif_tlrx/6_final.odb
+SCAN_DB        ?= $(FLOW_BUILD)/6_final.odb
 SCAN_OUT       ?= $(BUILD)/scan
 SCAN_FAULT_OUT ?= $(BUILD)/scan_fault
 SCAN_ENV        = THREADS=$(THREADS) KIT_STDCELL=$(PLATFORM_DIR)/verilog/stdcell RTL_MODELS="$(RTL_MODELS)"

@@ -38,14 +38,15 @@ function:
 
 # the whole sign-off: the layout from a clean tree, the command (its figures written to
 # runs/signoff.csv), then the project's own scripts on the same database, each run to its
-# end before the target fails
+# end before the target fails. The loop calls make by name, not through $(MAKE), so that a
+# dry run (make -n signoff) prints the sign-off command instead of starting it.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 signoff: final feeds-check
 	status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) -D flow=$(patsubst $(BUILD)/%,%,$(FLOW_BUILD)) --record \
 	  --out $(SIGNOFF_OUT) || status=1; \
 	for target in scan-sim scan-sim-fault clock-report clock-report-fault gray-report gray-report-fault; do \
-	  $(MAKE) $$target THREADS=$(THREADS) CLOCK_REPORT_DB=$(FLOW_BUILD)/6_final.odb \
+	  make $$target THREADS=$(THREADS) CLOCK_REPORT_DB=$(FLOW_BUILD)/6_final.odb \
 	    $(foreach corner,SS TT FF,GRAY_SPEF_$(corner)=$(SIGNOFF_OUT)/parasitics/$(corner).spef \
 	      CLOCK_SPEF_$(corner)=$(SIGNOFF_OUT)/parasitics/$(corner).spef) || status=1; \
 	done; \

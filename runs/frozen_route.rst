@@ -87,6 +87,25 @@ stopped at the start of its second iteration. Detailed routing of this block
 therefore needs a run of its own, with nothing else on the machine; from the
 pace of the first iteration it is estimated at about four hours on 6 threads.
 
+A fourth attempt repeated the third (same database, router stage and 6
+threads), beside global-routing probes of a few GB that were marked to be stopped
+first. Pin access took
+21 minutes and the first iteration followed the third's curve (23.2 GB at
+10%, 31.2 GB at 20%, 41.0 GB at 90% after 1 hour 42 minutes). At that point
+a dry run of ``make signoff`` started a whole sign-off run, because GNU make
+runs a recipe line that names ``$(MAKE)`` even under ``-n``. Its benches and
+synthesis took the last free memory, and the kernel stopped the router, the
+largest process:
+
+.. code-block:: text
+
+   Out of memory: Killed process 20430 (openroad.bin) total-vm:44462176kB, anon-rss:43714824kB
+
+The ``signoff`` target now calls its scripts' targets by name, so that a dry
+run only prints it. With the time left in the session, no fifth attempt was
+started on this database: the later flow, with its stronger grid and
+corrected fences, is the one to route next.
+
 Lane fences in the later flow
 -----------------------------
 

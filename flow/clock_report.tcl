@@ -10,13 +10,8 @@ foreach sdc $::env(SDC_FILES) {
 source $::env(FLOW_DIR)/layer_rc.tcl
 # the corner's extracted SPEF of a routed database where one is given, else a placement estimate
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  # a net the SPEF misses would be timed without wire, so any warning stops the report
-  utl::teeStringBegin
-  read_spef $::env(SPEF)
-  set spef_messages [utl::teeStringEnd]
-  if {[regexp -line {^.*WARNING.*$} $spef_messages warning]} {
-    error "read_spef $::env(SPEF): $warning"
-  }
+  source $::env(FLOW_DIR)/spef.tcl
+  read_spef_strict $::env(SPEF)
   set parasitics "SPEF [file tail $::env(SPEF)]"
 } else {
   estimate_parasitics -placement

@@ -55,13 +55,8 @@ if {$::clock_tree_built} {
 # parasitics
 source $::env(FLOW_DIR)/layer_rc.tcl
 if {$::env(SPEF) ne ""} {
-  # a net the SPEF misses would be timed without wire, so any warning stops the report
-  utl::teeStringBegin
-  read_spef $::env(SPEF)
-  set spef_messages [utl::teeStringEnd]
-  if {[regexp -line {^.*WARNING.*$} $spef_messages warning]} {
-    error "read_spef $::env(SPEF): $warning"
-  }
+  source $::env(FLOW_DIR)/spef.tcl
+  read_spef_strict $::env(SPEF)
   set parasitics "SPEF [file tail $::env(SPEF)]"
 } elseif {$::env(ESTIMATE) ne "placement" && [grt::have_routes]} {
   estimate_parasitics -global_routing

@@ -249,6 +249,25 @@ pool manager, in both. ``flow-check`` passed on the new quick placement
 (47.8% of the L, 29.6% SLVT, 25,144 scan flops in 16 chains, no failures).
 A timing-driven placement with the new fences has not been run yet.
 
+The later flow with spread fences
+---------------------------------
+
+The frozen RTL was placed again, timing-driven, with the flow of commit
+d160710 (``make place``, 8 threads, 1 hour 19 minutes; synthesis kept from
+the run above, since its inputs had not changed). Placement read WNS -23.7 ps
+and TNS -0.29 ns at SS in func, against -252 ps and -8.7 ns with the fences of
+834fcfb and -11.8 ps for the placement of 3358bbf. ``flow-check`` passed:
+47.0% of the L, 30.9% SLVT, 25,144 scan flops in 16 chains. The fence step
+spread 3,656 cells into each fence. The global-routing probe of the placed
+database (as in the table above) left 3,899 overflowing edges after three
+iterations, 297 of them in the lane area, with 2.09 million um of wire:
+
+.. code-block:: text
+
+   worst slack max -23.74
+   tns max -292.98
+   Total          8074048       3057801           37.87%            13 /  8 / 3899
+
 CI rehearsal
 ------------
 

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow. Figures are at SS in mode ``func``, with
 placement parasitics up to the clock tree and global-route parasitics after
 it. Overflow at placement comes from a global-routing probe of the placed
-database. Hold is not measured before the clock tree, nor DRC before
+database; for the rows of d160710 that probe stops after three extra
+iterations and leaves out the clock nets and other nets of more than 400 pins. Hold is not measured before the clock tree, nor DRC before
 detailed routing.
 
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
@@ -22,6 +23,8 @@ clock tree, dda04c9        clock tree   -0.6       -0.002    5.0     n/a       n
 global route, dda04c9      global rte   +0.07      0         5.0     0         n/a    87,569 core  frozen_route.rst
 quick placement, 32826cb   placement    -1,618     -2,627    n/a     n/a       n/a    87,569 core  frozen_route.rst
 placement, 834fcfb         placement    -252       -8.7      n/a     n/a       n/a    87,569 core  frozen_route.rst
+quick placement, d160710   placement    n/a        n/a       n/a     12,804    n/a    87,569 core  frozen_route.rst
+placement, d160710         placement    -23.7      -0.29     n/a     3,899     n/a    87,569 core  frozen_route.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of

@@ -19,16 +19,17 @@ block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 coverage, mutants and protocol models pass. Its timing-driven placement went
 through the clock trees and global routing with the flow of commit dda04c9,
 meeting setup (+0.07 ps) and hold (+5.0 ps) at SS on global-route parasitics
-with no overflow. Its detailed routing did not finish. The machine ran out of
-memory in the first run, a second run on the same memory curve was stopped,
-and a third on 6 threads took 99 minutes and 44.4 GB for its first iteration
-and was stopped for time ([record](runs/frozen_route.rst)). The only sign-off
+with no overflow. Its detailed routing never finished: the machine ran out of
+memory twice (the second time when a sign-off run started beside it), and
+two runs were stopped, the longest on 6 threads after 99 minutes and 44.4 GB
+for its first iteration ([record](runs/frozen_route.rst)). The only sign-off
 run so far is of the first pass, on the netlist before the freeze
 ([record](runs/first_route.rst)).
-The flow has since gained a stronger power grid, lane fences that hold, port
-buffers, corrected crossing bounds and a shift-mode hold step, which are
-checked up to the clock trees. The open items are in `signoff/pending` and
-below.
+The flow has since gained a stronger power grid, lane fences that hold and
+whose cells are spread over them, port buffers, corrected crossing bounds and
+a shift-mode hold step. Its timing-driven placement of the frozen RTL reads
+WNS -23.7 ps at SS with 3,899 overflowing edges in a global-routing probe.
+The open items are in `signoff/pending` and below.
 
 ## Targets and results
 

@@ -268,6 +268,37 @@ iterations, 297 of them in the lane area, with 2.09 million um of wire:
    tns max -292.98
    Total          8074048       3057801           37.87%            13 /  8 / 3899
 
+Legalization at the start of ``make cts`` (8 threads) raised the wire by 8%
+and read WNS -223.1 ps, now in the lane aligners of ``rx0_clk`` to ``rx2_clk``
+(-223.1, -145.4 and -197.3 ps; ``rx3_clk`` met by 110 ps) and at the deskew's
+``head_end`` bound (-97.6 ps). The spreading by rank keeps each lane's cells in
+order along x and y but not their clusters, so paths inside a lane grew. The
+trunk is 290.1 um with 3 buffers, and the regions' mean latency after the tree
+is 287.6 to 297.3 ps. The bounded repair after the tree left setup at -131.5 ps
+(TNS -2.76 ns) and hold at +5.0 ps; the shift-mode hold step mended 10
+endpoints (hold +6.74 ps in ``shift``):
+
+.. code-block:: text
+
+   before repair: setup WNS -306.5 ps, setup TNS -159874.6 ps, hold WNS -125.5 ps, hold TNS -27451.0 ps
+   after legalization: setup WNS -131.5 ps, setup TNS -2760.0 ps, hold WNS 5.0 ps, hold TNS 0.0 ps
+
+``make clock-report`` on this database (placement parasitics) passed at every
+corner; at SS:
+
+======  ==========  =====  ========  ========  ========  ========
+corner  clock       sinks  min (ps)  mean      max       skew
+======  ==========  =====  ========  ========  ========  ========
+SS      core_clk    23224  262.5     289.8     329.1     66.6
+SS      rx0_clk     466    112.1     120.5     136.2     24.1
+SS      rx1_clk     466    111.1     119.7     137.7     26.6
+SS      rx2_clk     466    108.7     117.3     135.7     27.0
+SS      rx3_clk     466    111.4     122.2     137.9     26.5
+SS      apb_clk     91     77.1      79.0      81.8      4.7
+======  ==========  =====  ========  ========  ========  ========
+
+32.4% of the cells are SLVT.
+
 CI rehearsal
 ------------
 

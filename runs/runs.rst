@@ -25,6 +25,7 @@ quick placement, 32826cb   placement    -1,618     -2,627    n/a     n/a       n
 placement, 834fcfb         placement    -252       -8.7      n/a     n/a       n/a    87,569 core  frozen_route.rst
 quick placement, d160710   placement    n/a        n/a       n/a     12,804    n/a    87,569 core  frozen_route.rst
 placement, d160710         placement    -23.7      -0.29     n/a     3,899     n/a    87,569 core  frozen_route.rst
+clock tree, d160710        clock tree   -131.5     -2.76     5.0     n/a       n/a    87,569 core  frozen_route.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of

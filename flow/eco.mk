@@ -1,6 +1,6 @@
 ECO_SETTINGS := SLOW_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER HOLD_MARGIN FILL_CELLS \
                 ECO_REPAIR_TNS ECO_REPAIR_PASSES
-ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC)) $(addprefix $(FLOW_DIR)/,eco.tcl timing.tcl layer_rc.tcl)
+ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC)) $(addprefix $(FLOW_DIR)/,eco.tcl cts_lib.tcl timing.tcl layer_rc.tcl)
 export ECO_REPAIR_TNS ECO_REPAIR_PASSES
 
 .PHONY: eco

@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/cts_lib.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+join_fences
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/cts_lib.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
@@ -9,6 +10,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# repair buffers that landed in a lane fence join it, or the legalizer cannot place them
+join_fences
 detailed_placement
 check_placement -verbose
 
@@ -29,6 +32,7 @@ if {$::env(ROUTE_REPAIR)} {
   repair_design
   repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  join_fences
   detailed_placement
   check_placement -verbose
   global_route -start_incremental

@@ -40,12 +40,13 @@ The open items are in `signoff/pending` and below.
 | bench runs | all pass | 20 of 20 items | same run |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `make function` on the RTL of 3358bbf, [record](runs/rtl_timing.rst) |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | same run |
-| cells | about 50,000 planned, 1.5 times that at most without buffers and ties | 146,596 with buffers | `make place` at 3358bbf, [record](runs/rtl_timing.rst) |
+| cells | about 50,000 planned, 1.5 times that at most without buffers and ties | 146,596 with buffers, 129,736 without buffers and ties (missed; the sign-off's size check reads the limits' 100,000 as the plan and allows 150,000) | `make place` at 3358bbf, [record](runs/rtl_timing.rst); count from its synthesis statistics |
 | SLVT share | 35% of cells at most | 30.9% placed | same run, `make flow-check` |
 | utilization of the L | 52% | 47.0% placed | same run |
-| setup at SS, placed, func | WNS no worse than -50 ps | -11.8 ps, TNS -0.11 ns | same run |
+| setup at SS, placed, func | WNS no worse than -50 ps | -11.8 ps, TNS -0.11 ns; -23.7 ps, TNS -0.29 ns with the flow of d160710 | same run; `make place` at d160710, [record](runs/frozen_route.rst) |
 | setup and hold at SS, global route, func | 0, 0 | +0.07 ps, +5.0 ps, no overflow | `make grt` on that placement with the flow of dda04c9, [record](runs/frozen_route.rst) |
-| core_clk mean latency after the tree, SS | 300 ps aimed, 350 ps cap | 273 to 287 ps by region (placement parasitics) | `make cts` at 834fcfb, same record |
+| core_clk mean latency after the tree, SS | 300 ps aimed, 350 ps cap | 287.6 to 297.3 ps by region (placement parasitics) | `make cts` at d160710, [record](runs/frozen_route.rst) |
+| clock insertion and skew at SS, later flow | 350 ps and 80 ps core_clk, 150 ps lanes | core_clk 329.1 ps, 66.6 ps; lanes 135.7 to 137.9 ps (placement parasitics, not yet routed) | `make clock-report` on that tree database |
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 420.8 ps, 93.8 ps (missed) | `make clock-report` on the routed database of the first pass, [record](runs/first_route.rst) |
 | rx_clk insertion at SS | 150 ps | 145.9 to 188.1 ps (missed on three lanes) | same run |
 | Gray buses, delay and bit skew | 600 ps, 150 ps | 144.4 ps, 41.6 ps at SS | `make gray-report` with the sign-off SPEFs, same database |

@@ -122,6 +122,12 @@ Flat timing across a hierarchy does not apply, since the block is flat.
 
 ## Open items
 
+- The block is 2.8 times the requirements' plan of about 50,000 cells
+  (146,576 synthesized cells at the freeze, 129,736 without buffers and
+  ties). The sign-off limits set `cells = 100,000` and the size check allows
+  1.5 times that, so it passes; the limits thus misstate the plan. A pending
+  row cannot carry this, since the sign-off removes rows under which nothing
+  fails (`signoff run --only size` said so on such a row).
 - The flow after commit dda04c9 has not been routed yet. It brings a power grid
   fed at every M9 strap (2.17% worst VDD drop on a regridded copy of the first
   pass, [record](runs/power_grid.rst)), lane fences that hold their cells, a

@@ -709,8 +709,8 @@ a small tree at the top of the left arm. Clock wires are on M4 and above.
 Followpin rails on M1 and M2 join M5 and M6 straps 5.4 um apart, and a mesh of
 M7, M8 and M9 straps 10.8 um apart, with M8 and M9 straps 2 um wide, the widest
 the kit allows. A macro draws about 4 mA through a footprint of 8.4 um by
-28 um, so each one gets its own M5 and M6 straps 1.08 um apart and M7 straps
-2.16 um apart, from its M4 supply pins up to the M8 mesh. The chip's grid
+28 um, so each one gets its own M5 straps 1.08 um apart, M6 straps 2.16 um
+apart and M7 straps 4.32 um apart, from its M4 supply pins up to the M8 mesh. The chip's grid
 crosses the block with straps of each rail 21.6 um apart and meets every M9
 strap of the same rail, so the block is fed at those crossings. ``make
 feeds`` writes the crossings from the grid for the sign-off's IR analysis. The

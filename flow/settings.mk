@@ -41,8 +41,8 @@ PIN_LAYER_V           := M5
 STRAP_PITCH           := 5.4
 MESH_PITCH            := 10.8
 FEED_PITCH            := 21.6
-SRAM_M6_PITCH         := 1.08
-SRAM_M7_PITCH         := 2.16
+SRAM_M6_PITCH         := 2.16
+SRAM_M7_PITCH         := 4.32
 
 # placement and scan
 PLACE_DENSITY         := 0.60

@@ -299,6 +299,25 @@ SS      apb_clk     91     77.1      79.0      81.8      4.7
 
 32.4% of the cells are SLVT.
 
+``make grt`` on this database first stopped in the legalizer: the repair that
+gives ``scan_en`` and ``test_mode`` their buffer trees left buffers inside the
+larger fences, which the legalizer may not use for cells outside the fence's
+group (DPL-0036). Global routing and the ECO round now let such cells join
+the fence first, as the clock-tree stage does. The second run was still in
+its extra iterations after 11 of 50 (about two minutes each) and was stopped
+to make room for the probes below. A probe of the same database with five
+extra iterations (clock root rules taken off, congestion allowed) left 4,029
+overflowing edges and 2.33 million um of wire. 1,080 of them lay at the
+bottom edge under lanes 0 to 2, where the lane ports and their buffers are,
+and the rest in the left arm around the header and payload banks, mostly on
+M6 (1,865) and M4 (1,090):
+
+.. code-block:: text
+
+   M4             1450597        601479           41.46%             3 /  1 / 1090
+   M6              953561        308557           32.36%             3 /  1 / 1865
+   Total          8070934       3384477           41.93%            13 / 12 / 4029
+
 CI rehearsal
 ------------
 

@@ -75,5 +75,27 @@ at all, M6 rose from 1.41 to 1.46 million tracks and M7 from 1.42 to 1.48
 million, against 1.56 and 1.57 million with the grid of the first pass. A
 global-routing probe of the same database then placed 74,000 of its 77,000
 overflowing edges in the four lane fences (see the record of the frozen
-route), not over the SRAMs. The macro straps are therefore not what slowed
-that global routing, and the grid keeps them.
+route), not over the SRAMs. The macro straps were therefore not what slowed
+that global routing.
+
+They do crowd the left arm once the lanes are spread. On the clock-tree
+database of the later flow with spread fences, a global-routing probe with
+five extra iterations left 4,029 overflowing edges with the macro grid above,
+most of them around the header and payload banks on M6 and M4. The same
+database regridded and probed the same way gave:
+
+=========================================  ========  ============================
+macro straps over M5 at 1.08 um            overflow  of which under the lanes (*)
+=========================================  ========  ============================
+M6 1.08 um, M7 2.16 um                     4,029     1,080
+M6 2.16 um, M7 4.32 um (now in the flow)   1,631     1,135
+no M6 or M7 of their own                   1,239     1,152
+=========================================  ========  ============================
+
+(*) summed from the congestion report over x above 100 um and y below 60 um;
+the router's total counts a few edges more than its report lists.
+
+The grid now takes M6 straps 2.16 um apart and M7 straps 4.32 um apart over
+the macros, at 2.42% VDD and 1.85% VSS drop on the regridded copy of the
+first pass, which keeps more margin to the 3% limit than no macro straps at
+all (2.75% and 2.48%).

@@ -53,7 +53,7 @@ The open items are in `signoff/pending` and below.
 | scan shift through every chain | all pass | 16 of 16 | `make scan-sim`, same database |
 | setup at SS, routed, func | WNS 0 | -323 ps, TNS -294 ns | `signoff run`, same database |
 | hold at SS and FF, routed, func | 0 | -93 ps at SS, -125 ps at FF | same run |
-| static IR drop at SS | 3% per rail | 17.7% VDD, 16.6% VSS (missed); 2.17% VDD, 1.77% VSS with the current grid on a regridded copy | same run; [record](runs/power_grid.rst) |
+| static IR drop at SS | 3% per rail | 17.7% VDD, 16.6% VSS (missed); 2.42% VDD, 1.85% VSS with the current grid on a regridded copy | same run; [record](runs/power_grid.rst) |
 | DRC | no class beyond a stock block's | pass (router: 0 violations) | same run |
 | LVS | pass | pass (metal traced to cell pins) | same run |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
@@ -129,30 +129,31 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   row cannot carry this, since the sign-off removes rows under which nothing
   fails (`signoff run --only size` said so on such a row).
 - The flow after commit dda04c9 has not been routed yet. It brings a power grid
-  fed at every M9 strap (2.17% worst VDD drop on a regridded copy of the first
-  pass, [record](runs/power_grid.rst)), lane fences that hold their cells, a
-  buffer on every input port, crossing bounds that start at registers, a hold
-  repair in `shift`, and `core_clk` at the right end of the left arm's top edge.
-  Its placement is checked by `flow-check` on a quick placement only
+  fed at every M9 strap with lighter macro straps (2.42% worst VDD drop on a
+  regridded copy of the first pass, [record](runs/power_grid.rst)), lane
+  fences sized for 25% whose cells are spread over them by rank, a buffer on
+  every input port, crossing bounds that start at registers, a hold repair in
+  `shift`, and `core_clk` at the right end of the left arm's top edge. Its
+  timing-driven placement of the frozen RTL reads -23.7 ps at SS, and its
+  clock trees pass the clock report on placement parasitics
   ([record](runs/frozen_route.rst)).
+- After legalization and the tree, the lane aligners of `rx0_clk` to
+  `rx2_clk` fail setup by up to -223 ps, and the bounded repair leaves
+  -131.5 ps. The spreading by rank keeps each lane's cells in order but not
+  their clusters. A placement of each lane inside its fence from its own
+  connectivity is the next step; it has not been written.
+- Global routing of that database was stopped after 11 of its 50 extra
+  iterations. A probe with five iterations left 4,029 overflowing edges
+  with the old macro straps and 1,631 with the lighter ones now in the flow,
+  about 1,100 of them inside lanes 0 and 1 near the bottom edge. A run of
+  `make grt` on the regridded tree database (`make grt -o
+  build/massif_tlrx/5_cts.odb`, since the grid stage's inputs changed) was
+  started at the end of the session; its outcome is not recorded here.
 - Detailed routing of the full block peaks at 44 to 49 GB on 6 and 10
   threads, so it must run with nothing else on the machine. On 6 threads its
-  first iteration took 99 minutes; the whole run is estimated at four hours.
-- Global routing of the later flow's placement overflowed in the lane fences,
-  where the step after global placement had piled each lane's cells along its
-  fence's edge, and the router's loop of dropping clock root rules then made
-  it run for hours. The lane cells are now spread over their fences by rank
-  and the fences are sized for 25%; on quick placements a global-routing
-  probe's overflow fell from 122,949 edges to 12,804, none in the lanes
-  ([record](runs/frozen_route.rst)). A timing-driven placement with these
-  fences has not been run yet.
-- The later flow's placement reads -252 ps before the tree, against -11.8 ps
-  for the placement of 3358bbf, and its bounded repair after the tree leaves
-  -137.5 ps on 15 endpoints at the first payload bank's free-list fetch.
-  That free list's cells were spread with a standard deviation of 49 um in x
-  and y there, against 21 and 29 um in the placement of 3358bbf, so its fetch
-  paths cross the block; the lanes piled on their fence edges may have
-  pushed it there, which the next timing-driven placement will show.
+  first iteration took 99 to 102 minutes; the whole run is estimated at four
+  and a half hours. Why it needs about twice the memory and 1.5 times the
+  processor time of the first pass's netlist was not found.
 - `make eco` (one repair round on the routed database) is written but has not
   run end to end, and `make final` does not use it.
 - Setup after the clock tree reads about -350 ps before repair, most of it at

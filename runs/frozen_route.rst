@@ -318,6 +318,9 @@ M6 (1,865) and M4 (1,090):
    M6              953561        308557           32.36%             3 /  1 / 1865
    Total          8070934       3384477           41.93%            13 / 12 / 4029
 
+The same probe on the database regridded with lighter macro straps left 1,631
+(see the record of the power grid), and the flow now builds that grid.
+
 CI rehearsal
 ------------
 
@@ -325,3 +328,7 @@ CI rehearsal
 passed in 35 minutes 35 seconds. Its early sign-off run on the quick placement
 passed the placement, exceptions, constrained and sdc checks with the crossing
 bounds that start at registers.
+
+The same on commit 3b041f1, which carries the spread lane fences, passed in
+39 minutes 43 seconds, with ``flow-check`` and the early sign-off run on its
+quick placement.

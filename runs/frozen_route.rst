@@ -332,3 +332,5 @@ bounds that start at registers.
 The same on commit 3b041f1, which carries the spread lane fences, passed in
 39 minutes 43 seconds, with ``flow-check`` and the early sign-off run on its
 quick placement.
+A third, on commit 5429148 (the lighter macro grid), passed in 38 minutes
+54 seconds; ``feeds-check`` held the committed feed points to that grid.

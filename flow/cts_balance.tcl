@@ -99,8 +99,7 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
 }
 
-join_fences
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 foreach region $regions {

@@ -9,8 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 
-join_fences
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_design_area

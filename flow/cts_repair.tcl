@@ -28,8 +28,7 @@ report_slack "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 report_slack "after hold repair"
 
-join_fences
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_slack "after legalization"

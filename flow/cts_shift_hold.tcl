@@ -11,8 +11,7 @@ report_worst_slack -min
 # straight and has a removal check that the functional repair never saw.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-join_fences
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -min

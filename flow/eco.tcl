@@ -46,8 +46,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-join_fences
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -10,9 +10,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# repair buffers that landed in a lane fence join it, or the legalizer cannot place them
-join_fences
-detailed_placement
+# repair buffers that landed in a lane fence join it (legalize, in cts_lib.tcl)
+legalize
 check_placement -verbose
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
@@ -32,8 +31,7 @@ if {$::env(ROUTE_REPAIR)} {
   repair_design
   repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-  join_fences
-  detailed_placement
+  legalize
   check_placement -verbose
   global_route -start_incremental
   global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_1_congestion_eco.rpt

@@ -321,6 +321,74 @@ M6 (1,865) and M4 (1,090):
 The same probe on the database regridded with lighter macro straps left 1,631
 (see the record of the power grid), and the flow now builds that grid.
 
+The legalizer and the fence groups
+----------------------------------
+
+The clusters in the lanes came from the legalizer, not from the spreading. The
+placed database of d160710 has its lane cells at 15 to 40% density over each
+fence. The legalizer (``detailed_placement``) places the cells of a fence's
+group on their own, and when one member finds no site near its place it lays
+the whole group out again from the fence's edges inward. Run on the placed
+database by hand, it moved the 14,924 lane cells by 7.3 um on average (the
+other 125,841 cells by 0.2 um), pushed them outward from the middle of each
+fence, and left 80 to 90% density at the edges and corners of the fences of
+lanes 0 to 2 and nothing in their middle. The same run with the groups
+removed:
+
+==============================  ==================  ================  =========
+legalizer on the placed design  total move (um)     largest move      wire
+==============================  ==================  ================  =========
+with the fence groups           132,851             25.2 um           +8%
+groups removed                  26,330              11.3 um           +1%
+==============================  ==================  ================  =========
+
+``legalize`` (``cts_lib.tcl``, commit 739c619) now runs the legalizer without
+the groups, sets each cell it leaves across a fence edge back on its own side
+a little deeper each round, holds it there once legal, and restores the groups.
+On the placed database the first round left 157 cells across an edge (lane
+registers at a crowded corner, and unpacker registers in the 3 um gap between
+two fences, which at first went to and fro between them); the sixth left
+none.
+
+``make cts`` (8 threads) on the same placement, with the grid of that
+database and the flow of 739c619, read at its first legalization WNS
+-75.8 ps and TNS -2.54 ns (against -223.1 ps and -9.68 ns), and after the
+bounded repair -8.3 ps and TNS -16.5 ps (against -131.5 ps and -2.76 ns):
+
+.. code-block:: text
+
+   worst slack max -75.81
+   tns max -2543.33
+   before repair: setup WNS -306.5 ps, setup TNS -154903.8 ps, hold WNS -127.4 ps, hold TNS -28253.2 ps
+   after legalization: setup WNS -8.3 ps, setup TNS -16.5 ps, hold WNS 5.0 ps, hold TNS 0.0 ps
+
+The tree database was then given the flow's current grid by hand: its supply
+wiring and pins were stripped and ``make pdn`` was run on it, as for the
+record of the power grid, since the placement had been made on the earlier
+grid and a new one would have taken the timing-driven placement again (79
+minutes). A clean build makes the same grid before placement.
+
+``make grt`` (8 threads) on the regridded tree database ended without
+overflow after 18 of its 50 extra iterations (24 minutes), with 2.17 million um
+of wire and M7 at 12% of its capacity. A probe of the same database with five
+extra iterations had left 191 overflowing edges, on M6 (132) and M4 (51) over
+the payload banks of the left arm, and none in the lanes. On global-route
+parasitics setup read -271.5 ps, which the port and slew repair and the setup
+repair (all 1,317 violating endpoints, 4 passes) brought to -36.6 ps, with 24
+endpoints left, all at enables of clock-gate clones in the pool manager's
+queues; the hold repair then mended 575 endpoints:
+
+.. code-block:: text
+
+   Total          8127612       3113727           38.31%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:24:03
+   worst slack max -271.46
+   worst slack min -57.95
+       final |      17 |     294 |      115 |      7 |    43 |    +0.0% |  -36.639 |   -20567.7 |     -481.1 |     24 | u_pool_manager/g_block_queue\[1\].u_block_queue/g_entry\[2\].u_gate/u_cell_clone4/ENA
+   worst slack max -36.64
+   worst slack min 5.01
+   tns max -481.07
+
 CI rehearsal
 ------------
 
@@ -334,3 +402,6 @@ The same on commit 3b041f1, which carries the spread lane fences, passed in
 quick placement.
 A third, on commit 5429148 (the lighter macro grid), passed in 38 minutes
 54 seconds; ``feeds-check`` held the committed feed points to that grid.
+
+The same on commit 739c619 (legalization without the fence groups) passed
+in 38 minutes 11 seconds.

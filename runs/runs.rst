@@ -26,6 +26,8 @@ placement, 834fcfb         placement    -252       -8.7      n/a     n/a       n
 quick placement, d160710   placement    n/a        n/a       n/a     12,804    n/a    87,569 core  frozen_route.rst
 placement, d160710         placement    -23.7      -0.29     n/a     3,899     n/a    87,569 core  frozen_route.rst
 clock tree, d160710        clock tree   -131.5     -2.76     5.0     n/a       n/a    87,569 core  frozen_route.rst
+clock tree, 739c619        clock tree   -8.3       -0.017    5.0     n/a       n/a    87,569 core  frozen_route.rst
+global route, 739c619      global rte   -36.6      -0.48     5.0     0         n/a    87,569 core  frozen_route.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of

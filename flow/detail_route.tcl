@@ -28,6 +28,19 @@ if {[llength $orphans]} {
   global_route -end_incremental
 }
 
+# ROUTE_CLOCK_NDR=0 routes the clock root nets at the default rule instead of the
+# double width and spacing that the tree stage gives them (see flow/settings.mk).
+if {!$::env(ROUTE_CLOCK_NDR)} {
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  utl::report "clock root rule taken off $ndr_nets nets for detailed routing"
+}
+
 detailed_route -output_drc $::env(REPORT_DIR)/6_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(REPORT_DIR)/6_2_antennas.rpt
 

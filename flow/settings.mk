@@ -58,6 +58,11 @@ ASYNC_INPUTS          := *_rst_n
 # routing
 ROUTE_ADJUSTMENT      := 0.25
 ROUTE_REPAIR          := 1
+# 1 keeps the tree stage's double width and spacing on the clock root nets in detailed
+# routing, 0 routes them at the default rule. The routing of the later flow ran with 0, to
+# test whether the rule made the router's first iteration grow to 44 GB (the first pass's
+# netlist, without the rule, took 26 GB); it grew at the same pace without it.
+ROUTE_CLOCK_NDR       := 0
 ROUTE_REPAIR_TNS      := 100
 ROUTE_REPAIR_PASSES   := 4
 FILL_CELLS            := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

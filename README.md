@@ -137,23 +137,21 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   timing-driven placement of the frozen RTL reads -23.7 ps at SS, and its
   clock trees pass the clock report on placement parasitics
   ([record](runs/frozen_route.rst)).
-- After legalization and the tree, the lane aligners of `rx0_clk` to
-  `rx2_clk` fail setup by up to -223 ps, and the bounded repair leaves
-  -131.5 ps. The spreading by rank keeps each lane's cells in order but not
-  their clusters. A placement of each lane inside its fence from its own
-  connectivity is the next step; it has not been written.
-- Global routing of that database was stopped after 11 of its 50 extra
-  iterations. A probe with five iterations left 4,029 overflowing edges
-  with the old macro straps and 1,631 with the lighter ones now in the flow,
-  about 1,100 of them inside lanes 0 and 1 near the bottom edge. A run of
-  `make grt` on the regridded tree database (`make grt -o
-  build/massif_tlrx/5_cts.odb`, since the grid stage's inputs changed) was
-  started at the end of the session; its outcome is not recorded here.
+- Legalization with the lane fence groups in place pushed the lane cells
+  outward (132,851 um of movement, 8% more wire), and the lane aligners of
+  `rx0_clk` to `rx2_clk` then failed setup by up to -223 ps. The flow of
+  commit 739c619 legalizes without the groups and puts the few cells that
+  cross a fence edge back on their own side; the tree stage then read
+  -8.3 ps after repair, and global routing ended without overflow at -36.6 ps
+  and +5.0 ps hold, with 24 endpoints left at clock-gate clone enables in the
+  pool manager's queues ([record](runs/frozen_route.rst)).
 - Detailed routing of the full block peaks at 44 to 49 GB on 6 and 10
   threads, so it must run with nothing else on the machine. On 6 threads its
   first iteration took 99 to 102 minutes; the whole run is estimated at four
   and a half hours. Why it needs about twice the memory and 1.5 times the
-  processor time of the first pass's netlist was not found.
+  processor time of the first pass's netlist was not found; the clock root
+  rule is not the cause, since a run without it (`ROUTE_CLOCK_NDR := 0`, now
+  the setting) grew at the same pace.
 - `make eco` (one repair round on the routed database) is written but has not
   run end to end, and `make final` does not use it.
 - Setup after the clock tree reads about -350 ps before repair, most of it at

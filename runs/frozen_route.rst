@@ -405,3 +405,6 @@ A third, on commit 5429148 (the lighter macro grid), passed in 38 minutes
 
 The same on commit 739c619 (legalization without the fence groups) passed
 in 38 minutes 11 seconds.
+
+The same on commit 13a2f9b (the ``ROUTE_CLOCK_NDR`` setting), on a new
+machine, passed in 30 minutes 13 seconds (1,813 s).

@@ -1,0 +1,49 @@
+Routing and sign-off of the frozen RTL
+======================================
+
+The machine was replaced between sessions, so every result was built again
+from the committed files: ``make route THREADS=8`` at commit 0f51291 (the flow
+of 13a2f9b; the commits since then change only records), on an empty
+``build`` folder. Detailed routing was then started again on 14 threads on
+the same global routing (below).
+
+Clean build up to global routing
+--------------------------------
+
+Each stage ended with the same figures as the runs of the previous records,
+which had run on a placement made on the earlier power grid and regridded by
+hand: the grid does not change placement, the tree or global routing.
+
+===============  ================  ==========================================
+stage            time (8 threads)  figures at SS, func
+===============  ================  ==========================================
+synthesis        10 min            146,596 cells
+floorplan, grid  3.5 min
+placement        55 min            WNS -23.74 ps, TNS -0.29 ns
+clock tree       21.5 min          -8.3 ps, TNS -16.5 ps, hold +5.0 ps
+global route     46 min            -36.6 ps, TNS -0.48 ns, hold +5.0 ps,
+                                   no overflow
+===============  ================  ==========================================
+
+From the logs (``4_1_global.log``, ``5_4_balance.log``, ``5_5_repair.log``,
+``6_1_grt.log``):
+
+.. code-block:: text
+
+   worst slack max -23.74
+   tns max -292.98
+   core_clk upper: 9544 registers, 2 delay buffers, mean latency 287.6 ps
+   core_clk elbow: 6748 registers, 0 delay buffers, mean latency 290.9 ps
+   core_clk inner: 4607 registers, 1 delay buffers, mean latency 292.9 ps
+   core_clk outer: 2325 registers, 2 delay buffers, mean latency 297.3 ps
+   after legalization: setup WNS -8.3 ps, setup TNS -16.5 ps, hold WNS 5.0 ps, hold TNS 0.0 ps
+   Total          8127612       3113727           38.31%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2170001 um
+   [INFO GRT-0303] Global routing runtime = 00:18:00
+       final |      17 |     294 |      115 |      7 |    43 |    +0.0% |  -36.639 |   -20567.7 |     -481.1 |     24 | u_pool_manager/g_block_queue\[1\].u_block_queue/g_entry\[2\].u_gate/u_cell_clone4/ENA
+   [INFO RSZ-0032] Inserted 638 hold buffers.
+   worst slack max -36.64
+   worst slack min 5.01
+
+The 24 endpoints left at global route are all enables of clock-gate clones in
+the pool manager's queues.

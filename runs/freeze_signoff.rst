@@ -47,3 +47,36 @@ From the logs (``4_1_global.log``, ``5_4_balance.log``, ``5_5_repair.log``,
 
 The 24 endpoints left at global route are all enables of clock-gate clones in
 the pool manager's queues.
+
+Detailed routing
+----------------
+
+Detailed routing ran alone on the machine, on 14 threads, from the global
+routing above (``make route THREADS=14`` with every earlier stage's output
+held by ``-o``). The machine was given 48 GB of swap in two files under
+``/var/cache`` and ``vm.min_free_kbytes`` of 1 GB, so that the kernel moves
+the router's idle pages out before memory runs short; neither is part of the
+repository. Pin access took 9 minutes. The first iteration took 54 minutes;
+its memory rose steeply in the first 20% (5.8 GB after track assignment,
+27.7 GB at 10%, 35.5 GB at 20%) and peaked at 47.6 GB, with about 6 GB then
+in swap and the router still at 13 of 14 cores:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 01:55:54, elapsed time = 00:09:02, memory = 2369.16 (MB), peak = 2535.41 (MB)
+       Completing 10% with 0 violations.
+       elapsed time = 00:06:21, memory = 27748.12 (MB).
+       Completing 20% with 19909 violations.
+       elapsed time = 00:09:12, memory = 35502.78 (MB).
+   [INFO DRT-0199]   Number of violations = 90075.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    969      0    367      0    179      0     81      0
+   EOL                  0   6452      0   1330      0    571      0     60      0     26      0      1
+   Metal Spacing      570   2274      0   4824      0    676      0    115      0    112      0     44
+   Recheck             21   7812      0   5378      0   1842      0    523      0    159      0     31
+   Short                0   8192    319   2725     55    997     52    331     28    438     16     69
+   eolKeepOut           0  34998      0   4386      0   2715      0    261      0     76      0      0
+   [INFO DRT-0267] cpu time = 11:16:30, elapsed time = 00:53:40, memory = 42156.30 (MB), peak = 47565.82 (MB)
+
+As in the first pass, most of the first iteration's violations are
+end-of-line keep-outs on M2.

@@ -95,8 +95,16 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make scan-sim` | shifts a pattern through all 16 scan chains of the final netlist |
 | `make signoff` | rebuilds the GDS, then runs the whole `signoff run` and the scripts above with their fault cases |
 
-CI places without timing-driven mode, which takes over an hour at this size.
+CI places without timing-driven mode, which takes about an hour at this size.
 `make place` runs it timing-driven.
+
+Detailed routing needs the machine to itself: on 14 threads its first
+iterations hold about 48 GB, so give the machine about 24 GB of swap first
+(the routing of the frozen RTL ran with 48 GB of swap and
+`vm.min_free_kbytes` at 1 GB, [record](runs/freeze_signoff.rst)).
+
+ASAP7's technology LEF has no antenna rules, so the routing stage runs
+`check_antennas` and there is nothing for an antenna repair to mend.
 
 ## Checks of the project's own
 

@@ -80,3 +80,32 @@ in swap and the router still at 13 of 14 cores:
 
 As in the first pass, most of the first iteration's violations are
 end-of-line keep-outs on M2.
+
+The router ended clean after 3 hours 7 minutes, with no antenna violation
+(ASAP7's technology LEF has no antenna rules), and the rows were then filled
+with 916,610 fillers:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          90,075      54
+1          22,694      56
+2          20,374      43
+3          1,130       24
+4          35          5
+5, 6       4           1
+7          0           2.5
+=========  ==========  =======
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1821341 um.
+   Total number of vias = 2223954.
+   [INFO DRT-0267] cpu time = 38:08:17, elapsed time = 03:06:42, memory = 39547.30 (MB), peak = 47565.82 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO DPL-0001] Placed 916610 filler instances.
+
+M3 carries 35% of the wire (637,528 um), M2 19%, M4 21%, M5 14%, M6 8% and
+M7 4%.

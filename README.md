@@ -11,7 +11,8 @@ which sits in the notch of the block's L-shaped outline.
 
 ![routed layout](doc/routed.png)
 
-The picture shows the signal wiring of the first routed pass, one colour for
+The picture shows the signal wiring of the frozen RTL's routed database
+(`make picture ROUTING=1` on the run of [this record](runs/freeze_signoff.rst)), one colour for
 each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 

@@ -109,3 +109,79 @@ iteration  violations  minutes
 
 M3 carries 35% of the wire (637,528 um), M2 19%, M4 21%, M5 14%, M6 8% and
 M7 4%.
+
+Sign-off run
+------------
+
+``make signoff FLOW_BUILD=build/massif_tlrx THREADS=14`` (with the routed
+database held by ``-o``) ran ``make final`` and then the whole
+``signoff run``, started at 17:14. The lines below are the command's own, as
+far as it had printed them when this record was written; the figures of the
+timing reports are read from the per-corner reports in its folder
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``, worst of the listed
+paths).
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 96 s
+   PASS  design       14 of 14 items passed, 137 s
+   PASS  structure    7 of 7 items passed, 137 s
+   PASS  bench        20 of 20 items passed, 161 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 343 s
+   PASS  equiv        6 of 6 items passed, 418 s
+   PASS  mutants      2 of 2 items passed, 481 s
+   PASS  grid         7 of 7 items passed, 493 s
+   PASS  placement    4 of 4 items passed, 900 s
+   PASS  gatesim      24 of 24 items passed, 946 s
+   FAIL  drc          3 of 4 items passed, 2000 s
+           fail rule/V7.AUX.1: 28 of 'V7 must be inside M7 and M8' at (123.46, 114.55) in massif_tlrx, (123.54, 114.55) in massif_tlrx, (123.62, 114.55) in massif_tlrx and 25 more; stock blocks have none
+           note: the deck ran on 193 of the die's 961 windows; --seed draws others
+   FAIL  rtl          5 of 7 items passed, 2154 s
+           fail pending/outputs: nothing fails under the pending row massif_tlrx:rtl:outputs: remove the row
+           fail registers: 32 of 25302 registers' next states differ from the RTL: u_core_registers.count[1][0], u_core_registers.count[1][10], ...
+           note: 288 registers of the final netlist have no partner: u_apb.apb_strb[2], u_apb.apb_strb[3], u_apb.apb_wdata[11], u_core_registers.count[0][16], u_core_registers.count[0][17] and 283 more
+   PASS  lvs          7 of 7 items passed, 4082 s
+
+DRC
+   The 28 markers are 12 nm slivers along one edge of four V7 arrays of seven
+   cuts each, at y = 92.948 um (x about 26.2, 58.6 and 80.2 um) and at
+   y = 114.548 um (x about 123.4 um): the cuts between an M7 strap and an M8
+   strap of the power grid reach 12 nm beyond one of the two straps. Only 193
+   of 961 windows were checked, so the die may hold more. The grid's via
+   arrays between M7 and M8 are the place to look; no change was made.
+
+rtl
+   The ``equiv`` check proves the final netlist equal to the synthesized one,
+   so the 32 differing registers lie between the RTL and synthesis. The
+   synthesized netlist names the seven 16-bit counters of
+   ``u_core_registers`` as ``count[0][0]`` to ``count[0][63]`` and
+   ``count[1][0]`` to ``count[1][47]``: four counters under the first index
+   and three under the second. By name, ``count[1][0..15]`` of the netlist
+   (most likely the fifth counter) then meets the RTL's second counter, and
+   ``core_rdata``, which reads them, is unmatched. This reading of the names
+   was not proved by a run; synthesis that keeps each register's own name
+   (split nets and rename the flops before mapping) is the next step. The
+   earlier row for outputs no longer fails and was removed.
+
+Timing, from the per-corner reports (ns; the reports list a fixed number of
+paths, so the counts are at least these):
+
+============  ===============  ===============  ==========================
+mode, corner  setup WNS        hold WNS         slew over 0.32 ns (listed)
+============  ===============  ===============  ==========================
+func SS       -0.0781 (7)      -0.0243 (9)      358
+func FF       +0.1262          -0.0785 (25)     29
+shift SS      -0.0394 (1)      -0.0243 (9)      358
+shift TT      +0.1736          -0.0540 (25)     53
+shift FF      +0.2870          -0.0785 (27)
+============  ===============  ===============  ==========================
+
+The worst setup paths at SS run from ``u_pool_manager/u_order/refill_row``
+into the ordering rows (-78 ps); in ``shift`` the worst is a lane tag into
+``u_deskew/head_end`` (-39 ps). The worst hold paths at FF end at the
+payload SRAMs' inputs (``u_payload_bank0_2``, -78.5 ps): the flow repairs
+hold at SS only, and the macros' inputs need their hold at every corner. At
+SS the hold misses are scan links between rows of the ordering links
+(-24 ps). The slew misses at SS are led by ``u_lane2/u_aligner`` and the
+fourth unpacker window (0.45 ns against 0.32 ns).

@@ -17,20 +17,14 @@ each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 
 **Status: not signed off.** The RTL is frozen at commit 3358bbf. Its bench,
-coverage, mutants and protocol models pass. Its timing-driven placement went
-through the clock trees and global routing with the flow of commit dda04c9,
-meeting setup (+0.07 ps) and hold (+5.0 ps) at SS on global-route parasitics
-with no overflow. Its detailed routing never finished: the machine ran out of
-memory twice (the second time when a sign-off run started beside it), and
-two runs were stopped, the longest on 6 threads after 99 minutes and 44.4 GB
-for its first iteration ([record](runs/frozen_route.rst)). The only sign-off
-run so far is of the first pass, on the netlist before the freeze
-([record](runs/first_route.rst)).
-The flow has since gained a stronger power grid, lane fences that hold and
-whose cells are spread over them, port buffers, corrected crossing bounds and
-a shift-mode hold step. Its timing-driven placement of the frozen RTL reads
-WNS -23.7 ps at SS with 3,899 overflowing edges in a global-routing probe.
-The open items are in `signoff/pending` and below.
+coverage, mutants and protocol models pass. A clean build of it with the
+current flow (every stage from synthesis, [record](runs/freeze_signoff.rst))
+routed without a router violation (3 hours 7 minutes on 14 threads) and went
+through a whole sign-off run: bench, coverage, mutants, equivalence with the
+synthesized netlist, gate simulation, grid, placement and LVS pass; DRC fails
+on 28 slivers at the grid's M7 to M8 vias, the RTL comparison on one register
+naming, and timing at SS and FF by up to -78 ps (setup at SS, hold at FF at
+the SRAM inputs). The open items are in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -50,15 +44,15 @@ The open items are in `signoff/pending` and below.
 | clock insertion and skew at SS, later flow | 350 ps and 80 ps core_clk, 150 ps lanes | core_clk 329.1 ps, 66.6 ps; lanes 135.7 to 137.9 ps (placement parasitics, not yet routed) | `make clock-report` on that tree database |
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 420.8 ps, 93.8 ps (missed) | `make clock-report` on the routed database of the first pass, [record](runs/first_route.rst) |
 | rx_clk insertion at SS | 150 ps | 145.9 to 188.1 ps (missed on three lanes) | same run |
-| Gray buses, delay and bit skew | 600 ps, 150 ps | 144.4 ps, 41.6 ps at SS | `make gray-report` with the sign-off SPEFs, same database |
-| scan shift through every chain | all pass | 16 of 16 | `make scan-sim`, same database |
-| setup at SS, routed, func | WNS 0 | -323 ps, TNS -294 ns | `signoff run`, same database |
-| hold at SS and FF, routed, func | 0 | -93 ps at SS, -125 ps at FF | same run |
-| static IR drop at SS | 3% per rail | 17.7% VDD, 16.6% VSS (missed); 2.42% VDD, 1.85% VSS with the current grid on a regridded copy | same run; [record](runs/power_grid.rst) |
-| DRC | no class beyond a stock block's | pass (router: 0 violations) | same run |
-| LVS | pass | pass (metal traced to cell pins) | same run |
+| Gray buses, delay and bit skew | 600 ps, 150 ps | 144.4 ps, 41.6 ps at SS (first pass) | `make gray-report` with the sign-off SPEFs, same database as above |
+| scan shift through every chain | all pass | 16 of 16 (first pass) | `make scan-sim`, same database as above |
+| setup at SS, routed | WNS 0 | func -78.1 ps, shift -39.4 ps (first pass: -323 ps) | `make signoff` on the clean build, [record](runs/freeze_signoff.rst) |
+| hold at SS and FF, routed | 0 | SS -24.3 ps, FF -78.5 ps in both modes (first pass: -93 ps, -125 ps) | same run |
+| static IR drop at SS | 3% per rail | 17.7% VDD, 16.6% VSS on the first pass (missed); 2.42% VDD, 1.85% VSS with the current grid on a regridded copy; not yet read on the clean build | `signoff run` on the first pass, [record](runs/first_route.rst); [record](runs/power_grid.rst) |
+| DRC | no class beyond a stock block's | router 0 violations; deck: 28 V7.AUX.1 slivers at the grid's M7 to M8 vias (193 of 961 windows) | same run |
+| LVS | pass | pass | same run |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | fails on slack, electrical, ir, rtl; no verdict printed yet | same run |
+| sign-off | SIGNOFF PASS | fails on drc, rtl and slack at least (the run's verdict is in [its record](runs/freeze_signoff.rst) where it was printed in time) | same run |
 
 ## Tools
 
@@ -137,15 +131,16 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   1.5 times that, so it passes; the limits thus misstate the plan. A pending
   row cannot carry this, since the sign-off removes rows under which nothing
   fails (`signoff run --only size` said so on such a row).
-- The flow after commit dda04c9 has not been routed yet. It brings a power grid
-  fed at every M9 strap with lighter macro straps (2.42% worst VDD drop on a
-  regridded copy of the first pass, [record](runs/power_grid.rst)), lane
-  fences sized for 25% whose cells are spread over them by rank, a buffer on
-  every input port, crossing bounds that start at registers, a hold repair in
-  `shift`, and `core_clk` at the right end of the left arm's top edge. Its
-  timing-driven placement of the frozen RTL reads -23.7 ps at SS, and its
-  clock trees pass the clock report on placement parasitics
-  ([record](runs/frozen_route.rst)).
+- The clean build's sign-off run shows what the flow has yet to do after
+  detailed routing: no repair runs on routed parasitics (setup -78 ps at SS,
+  358 slew misses at SS), hold is repaired at SS only (-78.5 ps at FF at the
+  payload SRAMs' inputs), and the grid's M7 to M8 via arrays leave 12 nm
+  slivers (V7.AUX.1). `make eco` is the stage for the first two; it has not
+  run on this database ([record](runs/freeze_signoff.rst)).
+- The RTL comparison pairs registers by name, and synthesis names the seven
+  counters of `u_core_registers` in two flattened groups, so 32 registers
+  meet another counter's bits; keeping register names through synthesis is
+  the next step. This reading of the names was not proved by a run.
 - Legalization with the lane fence groups in place pushed the lane cells
   outward (132,851 um of movement, 8% more wire), and the lane aligners of
   `rx0_clk` to `rx2_clk` then failed setup by up to -223 ps. The flow of
@@ -154,10 +149,9 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   -8.3 ps after repair, and global routing ended without overflow at -36.6 ps
   and +5.0 ps hold, with 24 endpoints left at clock-gate clone enables in the
   pool manager's queues ([record](runs/frozen_route.rst)).
-- Detailed routing of the full block peaks at 44 to 49 GB on 6 and 10
-  threads, so it must run with nothing else on the machine. On 6 threads its
-  first iteration took 99 to 102 minutes; the whole run is estimated at four
-  and a half hours. Why it needs about twice the memory and 1.5 times the
+- Detailed routing of the full block peaks at 44 to 49 GB on 6 to 14
+  threads, so it must run with nothing else on the machine and with swap. On
+  14 threads it ended clean after 3 hours 7 minutes. Why it needs about twice the memory and 1.5 times the
   processor time of the first pass's netlist was not found; the clock root
   rule is not the cause, since a run without it (`ROUTE_CLOCK_NDR := 0`, now
   the setting) grew at the same pace.

@@ -143,6 +143,33 @@ paths).
            note: 288 registers of the final netlist have no partner: u_apb.apb_strb[2], u_apb.apb_strb[3], u_apb.apb_wdata[11], u_core_registers.count[0][16], u_core_registers.count[0][17] and 283 more
    PASS  lvs          7 of 7 items passed, 4082 s
 
+The run went on to print the timing and electrical checks (abridged):
+
+.. code-block:: text
+
+   FAIL  electrical   0 of 13 items passed, 5163 s
+           fail capacitance/func/SS: 1 pins over; worst u_unpacker/u_frame/_2987_/Y 26.73 fF (at most 23.04)
+           fail slew/func/SS: 357 pins over; worst u_lane2/u_aligner/_3153_/A 0.451 ns (at most 0.32), ...
+           fail slew/func/TT: 52 pins over; worst u_lane2/u_aligner/_3153_/A 0.4049 ns (at most 0.32), ...
+           fail slew/func/FF: 28 pins over; worst u_lane2/u_aligner/_3153_/A 0.3889 ns (at most 0.32), ...
+   PASS  parasitics   3 of 3 items passed, 5174 s
+   FAIL  slack        39 of 49 items passed, 5180 s
+           fail pending/recovery/*: nothing fails under the pending row massif_tlrx:slack:recovery/*: remove the row
+           fail setup/func/SS: -0.078085 ns (at least 0), u_pool_manager/u_order/refill_row[5]$_DFF_P_/QN to u_pool_manager/u_order/g_class[0].second_value[42]$_DFF_P_/D; 615 of 54651 endpoints miss, by 11.53 ns in all
+           fail hold/func/SS: -0.024322 ns (at least 0), u_pool_manager/u_order/u_links/g_row[4].row_value_n[17]$_DFF_P_/QN to u_pool_manager/u_order/u_links/g_row[58].row_value_n[17]$_DFF_P_/SI; 75 of 54573 endpoints miss, by 0.6596 ns in all
+           fail hold/func/TT: -0.054039 ns (at least 0), ...; 1496 of 54573 endpoints miss, by 11.32 ns in all
+           fail hold/func/FF: -0.078463 ns (at least 0), u_pool_manager/g_block_queue[0].u_block_queue/entry_data[190]$_DFF_P_/QN to u_pool_manager/u_payload_bank0_2/u_macro/wdata_in[62]; 4976 of 54573 endpoints miss, by 52.62 ns in all
+           fail setup/shift/SS: -0.039374 ns (at least 0), u_lane1/tags[95]$_DFF_P_/QN to u_deskew/head_end[1]$_DFF_P_/D; 1 of 54640 endpoints miss, by 0.03937 ns in all
+           fail hold/shift/SS: -0.024322 ns (at least 0), ...; 75 of 54572 endpoints miss, by 0.6596 ns in all
+           fail hold/shift/TT: -0.054039 ns (at least 0), ...; 1401 of 54572 endpoints miss, by 10.85 ns in all
+           fail removal/shift/FF: -0.003602 ns (at least 0), apb_rst_n to u_apb_reset_sync/stage1$_DFF_PN0_/RESETN; 2 of 33 endpoints miss, by 0.007164 ns in all
+           fail hold/shift/FF: -0.078463 ns (at least 0), ...; 4715 of 54572 endpoints miss, by 48.21 ns in all
+   PASS  corners      11 of 11 items passed, 5180 s
+   PASS  crossings    12 of 12 items passed, 5286 s
+
+Recovery now passes in both modes, so its pending row was removed; setup
+meets at TT and FF in both modes.
+
 DRC
    The 28 markers are 12 nm slivers along one edge of four V7 arrays of seven
    cuts each, at y = 92.948 um (x about 26.2, 58.6 and 80.2 um) and at

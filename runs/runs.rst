@@ -28,7 +28,9 @@ placement, d160710         placement    -23.7      -0.29     n/a     3,899     n
 clock tree, d160710        clock tree   -131.5     -2.76     5.0     n/a       n/a    87,569 core  frozen_route.rst
 clock tree, 739c619        clock tree   -8.3       -0.017    5.0     n/a       n/a    87,569 core  frozen_route.rst
 global route, 739c619      global rte   -36.6      -0.48     5.0     0         n/a    87,569 core  frozen_route.rst
+route and sign-off, frz.   routed       -78.1      -11.53    -24.3   0         28     87,569 core  freeze_signoff.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
-``TLP_SLOTS``), bench_integration.rst (bench bring-up), mutants.rst.
+``TLP_SLOTS``), bench_integration.rst (bench bring-up), mutants.rst. The row "route and sign-off, frz." is the clean build of the frozen RTL
+with the flow of 13a2f9b; its DRC figure counts the deck's markers (the router left none).

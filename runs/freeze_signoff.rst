@@ -212,3 +212,15 @@ hold at SS only, and the macros' inputs need their hold at every corner. At
 SS the hold misses are scan links between rows of the ordering links
 (-24 ps). The slew misses at SS are led by ``u_lane2/u_aligner`` and the
 fourth unpacker window (0.45 ns against 0.32 ns).
+
+Scan shift
+----------
+
+``make scan-sim`` on the final database of this build (run beside the
+sign-off run, with the same arguments as ``make signoff`` gives it) shifted
+4,284 cycles through all 16 chains, and each passed:
+
+.. code-block:: text
+
+   shifting 4284 cycles through 16 chains, longest 2110 flops
+   SCAN PASS

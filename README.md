@@ -45,7 +45,7 @@ the SRAM inputs). The open items are in `signoff/pending` and below.
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 420.8 ps, 93.8 ps (missed) | `make clock-report` on the routed database of the first pass, [record](runs/first_route.rst) |
 | rx_clk insertion at SS | 150 ps | 145.9 to 188.1 ps (missed on three lanes) | same run |
 | Gray buses, delay and bit skew | 600 ps, 150 ps | 144.4 ps, 41.6 ps at SS (first pass) | `make gray-report` with the sign-off SPEFs, same database as above |
-| scan shift through every chain | all pass | 16 of 16 (first pass) | `make scan-sim`, same database as above |
+| scan shift through every chain | all pass | 16 of 16 on the routed frozen RTL (4,284 shift cycles, longest chain 2,110 flops) | `make scan-sim` on the clean build's final database, [record](runs/freeze_signoff.rst) |
 | setup at SS, routed | WNS 0 | func -78.1 ps, shift -39.4 ps (first pass: -323 ps) | `make signoff` on the clean build, [record](runs/freeze_signoff.rst) |
 | hold at SS and FF, routed | 0 | SS -24.3 ps, FF -78.5 ps in both modes (first pass: -93 ps, -125 ps) | same run |
 | static IR drop at SS | 3% per rail | 17.7% VDD, 16.6% VSS on the first pass (missed); 2.42% VDD, 1.85% VSS with the current grid on a regridded copy; not yet read on the clean build | `signoff run` on the first pass, [record](runs/first_route.rst); [record](runs/power_grid.rst) |

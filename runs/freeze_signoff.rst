@@ -224,3 +224,37 @@ sign-off run, with the same arguments as ``make signoff`` gives it) shifted
 
    shifting 4284 cycles through 16 chains, longest 2110 flops
    SCAN PASS
+
+Clock and Gray reports
+----------------------
+
+``make clock-report`` and ``make gray-report`` on the final database with the
+sign-off run's SPEFs (run beside it, with the arguments that ``make signoff``
+gives them). At SS ``core_clk`` misses both caps, since its regions were
+balanced on placement parasitics and routing spread them; the lane clocks
+pass:
+
+.. code-block:: text
+
+   corner SS
+   clock apb_clk sinks 91 min 83.4 mean 86.1 max 90.2 skew 6.8 unclocked 0
+   clock core_clk sinks 23224 min 258.9 mean 305.2 max 382.9 skew 124.0 unclocked 0
+   clock rx0_clk sinks 466 min 101.6 mean 110.0 max 135.0 skew 33.4 unclocked 0
+   clock rx1_clk sinks 466 min 97.6 mean 109.9 max 127.6 skew 30.1 unclocked 0
+   clock rx2_clk sinks 466 min 100.0 mean 111.0 max 131.3 skew 31.3 unclocked 0
+   clock rx3_clk sinks 466 min 101.4 mean 115.8 max 132.9 skew 31.5 unclocked 0
+   slvt 31.84 cells 148230
+   corner TT
+   clock core_clk sinks 23224 min 198.6 mean 242.3 max 314.3 skew 115.7 unclocked 0
+
+The Gray buses pass at SS and TT; at SS the worst delay is 278.3 ps (wptr0)
+and the worst bit skew 72.9 ps (wptr3):
+
+.. code-block:: text
+
+   wptr0  rx0_clk  core_clk   7/7  228.1 221.7 241.2 233.8 233.7 249.4 278.3          278.3    56.6  pass
+   wptr3  rx3_clk  core_clk   7/7  158.3 135.8 159.3 185.8 151.2 166.2 208.7          208.7    72.9  pass
+   GRAY PASS
+
+The FF corner of both reports, and the rest of the sign-off run (IR drop,
+power, routing and its verdict), had not ended when this record was written.

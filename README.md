@@ -41,10 +41,10 @@ the SRAM inputs). The open items are in `signoff/pending` and below.
 | setup at SS, placed, func | WNS no worse than -50 ps | -11.8 ps, TNS -0.11 ns; -23.7 ps, TNS -0.29 ns with the flow of d160710 | same run; `make place` at d160710, [record](runs/frozen_route.rst) |
 | setup and hold at SS, global route, func | 0, 0 | +0.07 ps, +5.0 ps, no overflow | `make grt` on that placement with the flow of dda04c9, [record](runs/frozen_route.rst) |
 | core_clk mean latency after the tree, SS | 300 ps aimed, 350 ps cap | 287.6 to 297.3 ps by region (placement parasitics) | `make cts` at d160710, [record](runs/frozen_route.rst) |
-| clock insertion and skew at SS, later flow | 350 ps and 80 ps core_clk, 150 ps lanes | core_clk 329.1 ps, 66.6 ps; lanes 135.7 to 137.9 ps (placement parasitics, not yet routed) | `make clock-report` on that tree database |
+| clock insertion and skew at SS, routed frozen RTL | 350 ps and 80 ps core_clk, 150 ps lanes | core_clk 382.9 ps max, 124.0 ps skew (missed); lanes 127.6 to 135.0 ps max, skew 30.1 to 33.4 ps; SLVT 31.84% | `make clock-report` on the clean build's final database with the sign-off SPEFs, [record](runs/freeze_signoff.rst) |
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 420.8 ps, 93.8 ps (missed) | `make clock-report` on the routed database of the first pass, [record](runs/first_route.rst) |
 | rx_clk insertion at SS | 150 ps | 145.9 to 188.1 ps (missed on three lanes) | same run |
-| Gray buses, delay and bit skew | 600 ps, 150 ps | 144.4 ps, 41.6 ps at SS (first pass) | `make gray-report` with the sign-off SPEFs, same database as above |
+| Gray buses, delay and bit skew | 600 ps, 150 ps | 278.3 ps, 72.9 ps at SS on the routed frozen RTL (first pass: 144.4 ps, 41.6 ps) | `make gray-report` on the clean build with the sign-off SPEFs, [record](runs/freeze_signoff.rst) |
 | scan shift through every chain | all pass | 16 of 16 on the routed frozen RTL (4,284 shift cycles, longest chain 2,110 flops) | `make scan-sim` on the clean build's final database, [record](runs/freeze_signoff.rst) |
 | setup at SS, routed | WNS 0 | func -78.1 ps, shift -39.4 ps (first pass: -323 ps) | `make signoff` on the clean build, [record](runs/freeze_signoff.rst) |
 | hold at SS and FF, routed | 0 | SS -24.3 ps, FF -78.5 ps in both modes (first pass: -93 ps, -125 ps) | same run |

@@ -256,5 +256,14 @@ and the worst bit skew 72.9 ps (wptr3):
    wptr3  rx3_clk  core_clk   7/7  158.3 135.8 159.3 185.8 151.2 166.2 208.7          208.7    72.9  pass
    GRAY PASS
 
-The FF corner of both reports, and the rest of the sign-off run (IR drop,
-power, routing and its verdict), had not ended when this record was written.
+At FF ``core_clk`` reads 283.1 ps and 116.2 ps, the lanes at most 96.0 ps, and
+the Gray buses at most 148.4 ps with 46.1 ps of skew. The clock report ends:
+
+.. code-block:: text
+
+   FAIL core_clk at SS: insertion 382.9 ps, over 350 ps
+   FAIL core_clk at SS: skew 124.0 ps, over 80 ps
+   clock-report: 2 failures
+
+The rest of the sign-off run (IR drop, power, routing and its verdict) had not
+ended when this record was written.

@@ -16,6 +16,15 @@ read_slang -D SYNTHESIS --top $::env(DESIGN_TOP) --keep-hierarchy --compat=vcs -
 setattr -unset init
 hierarchy -check -top $::env(DESIGN_TOP)
 
+# Arrays become registers here, one word per element. Left to synth, the memory passes merge
+# an array's write ports into wider words, and the registers take the wide words' names:
+# the seven 16-bit counters of the core registers came out as count[0][0..63] and
+# count[1][0..47], so the register named count[1][0] held element 4, and the sign-off's
+# comparison with the RTL, which matches registers by name, found them different.
+yosys proc
+opt_clean
+memory -nowiden
+
 # keep every module, so that fences and SDC patterns can find units by instance path
 synth -top $::env(DESIGN_TOP) -noabc
 opt -purge

@@ -1,15 +1,28 @@
-ECO_SETTINGS := SLOW_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER HOLD_MARGIN FILL_CELLS \
-                ECO_REPAIR_TNS ECO_REPAIR_PASSES
-ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC)) $(addprefix $(FLOW_DIR)/,eco.tcl cts_lib.tcl timing.tcl layer_rc.tcl)
-export ECO_REPAIR_TNS ECO_REPAIR_PASSES
+# Repair rounds on the routed database: one in the functional mode (electrical limits,
+# setup, hold), one in the shift mode (setup, hold), each judged at SS and FF; then one
+# detailed routing of the nets they touched. The final stage reads the result.
+ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ECO_REPAIR_TNS \
+                ECO_REPAIR_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PCT ECO_HOLD_CELLS
+ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) \
+                $(addprefix $(FLOW_DIR)/,eco.tcl cts_lib.tcl rename_cells.tcl timing.tcl layer_rc.tcl)
+ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS
+ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl)
+export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/6_3_eco.odb
+eco: $(FLOW_BUILD)/6_5_eco_route.odb
 
 $(STAMPS)/eco: FORCE | $(FLOW_BUILD)/6_2_route.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(ECO_SETTINGS),"$(name)=$($(name))") -- $(ECO_INPUTS)
+$(STAMPS)/eco_route: FORCE | $(FLOW_BUILD)/6_4_eco_shift.odb
+	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(ECO_ROUTE_SETTINGS),"$(name)=$($(name))") -- $(ECO_ROUTE_INPUTS)
 
-# one repair round on the routed database, with only the nets it touched routed again
-$(FLOW_BUILD)/6_3_eco.odb: $(STAMPS)/eco
-	INPUT=$(FLOW_BUILD)/6_2_route.odb OUTPUT=$@ SDC_FILES="$(FUNC_SDC)" \
-	  $(OPENROAD) -log $(LOGS)/6_3_eco.log $(FLOW_DIR)/eco.tcl
+$(OBJECTS)/6_3_eco_func.odb: $(STAMPS)/eco
+	INPUT=$(FLOW_BUILD)/6_2_route.odb OUTPUT=$@ SPEF=$(OBJECTS)/6_3_eco_func.spef \
+	  SDC_FILES="$(FUNC_SDC)" ECO_STEPS="design setup hold" $(OPENROAD) -log $(LOGS)/6_3_eco_func.log $(FLOW_DIR)/eco.tcl
+$(FLOW_BUILD)/6_4_eco_shift.odb: $(OBJECTS)/6_3_eco_func.odb
+	INPUT=$< OUTPUT=$@ SPEF=$(OBJECTS)/6_4_eco_shift.spef \
+	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="setup hold" $(OPENROAD) -log $(LOGS)/6_4_eco_shift.log $(FLOW_DIR)/eco.tcl
+
+$(FLOW_BUILD)/6_5_eco_route.odb: $(STAMPS)/eco_route
+	INPUT=$(FLOW_BUILD)/6_4_eco_shift.odb OUTPUT=$@ $(OPENROAD) -log $(LOGS)/6_5_eco_route.log $(FLOW_DIR)/eco_route.tcl

@@ -1,19 +1,64 @@
+# One repair round on the routed database, in one mode (SDC_FILES), judged at the slow and
+# the fast corner at once. Wires stay where they are except on nets whose pins changed or
+# moved; those lose their wires and get new guides, and eco_route.tcl routes them.
 source $::env(FLOW_DIR)/cts_lib.tcl
+
+# Two corners: timing.tcl reads the slow Liberty, here for corner SS only, and the fast
+# Liberty follows for FF. Hold is then repaired where it is tightest (FF) without
+# losing the slow corner, which is where the flow's earlier stages repair.
+define_corners SS FF
+rename read_liberty read_liberty_any_corner
+proc read_liberty {args} {
+  read_liberty_any_corner -corner SS {*}$args
+}
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
+rename read_liberty {}
+rename read_liberty_any_corner read_liberty
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner FF $lib
+}
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+source $::env(FLOW_DIR)/rename_cells.tcl
+rename_cells_like_nets
 
-# routed timing on the router's own extraction
+# Routed parasitics from the kit's extraction rules. The technology LEF gives the cut layers
+# no resistance, so each gets the ohms per cut of the platform's setRC.tcl (kohm there).
+set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach {- cut kohm} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc]] {
+  set layer [$tech findLayer $cut]
+  if {[$layer getResistance] == 0} {
+    $layer setResistance [expr {$kohm * 1000.0}]
+  }
+}
+close $rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+write_spef $::env(SPEF)
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(SPEF)
+}
+proc report_corners {when} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    set line "$when, $corner:"
+    foreach side {max min} {
+      append line [format " %s WNS %.1f ps TNS %.1f ps" [dict get {max setup min hold} $side] \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+    utl::report $line
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
+}
+report_corners before
 
-# remember every cell and the pins of every net, to find what the repair touched
+# every cell and the pins of every net, to find what the repair touched
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -32,9 +77,24 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+foreach step $::env(ECO_STEPS) {
+  switch $step {
+    design { repair_design }
+    setup {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+        -max_passes $::env(ECO_REPAIR_PASSES)
+    }
+    hold {
+      if {[info exists ::env(ECO_HOLD_CELLS)]} {
+        unset_dont_use $::env(ECO_HOLD_CELLS)
+      }
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+        -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
+    }
+    default { error "unknown ECO step $step" }
+  }
+  report_corners "after $step"
+}
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
 set locked {}
@@ -75,17 +135,17 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::report "eco: $rerouted nets to reroute"
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+utl::report "eco: $added cells added, $resized resized, $rerouted nets to reroute"
 global_route -end_incremental -allow_congestion
-
-detailed_route -output_drc $::env(REPORT_DIR)/6_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antennas.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 write_db $::env(OUTPUT)
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_corners "after legalization (placement estimates on the changed nets)"

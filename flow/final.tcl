@@ -2,15 +2,8 @@ read_db $::env(INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
 
-# a cell that shares its name with a net makes the Verilog netlist unreadable
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-    utl::report "renamed cell $name to ${name}_cell"
-  }
-}
+source $::env(FLOW_DIR)/rename_cells.tcl
+rename_cells_like_nets
 
 write_db $::env(OUTPUT)
 write_def $::env(DEF)

@@ -93,6 +93,15 @@ LANE_INSERTION_PS     := 150
 TYPICAL_LIBS          := $(call cell_libs,TT) $(MACRO_LIBS)
 FAST_LIBS             := $(call cell_libs,FF) $(MACRO_LIBS)
 
-# repair round on the routed database
+# repair rounds on the routed database (margins in ps); hold buffers at most this share of cells
 ECO_REPAIR_TNS        := 100
 ECO_REPAIR_PASSES     := 2
+ECO_SETUP_MARGIN      := 10
+ECO_HOLD_MARGIN       := 8
+ECO_HOLD_BUFFER_PCT   := 20
+# The kit's hold buffers, barred everywhere else by *xp*: at FF a BUFx2 gives about 10 ps, so
+# the 78 ps at the SRAM inputs took 13,380 BUFx2 and still missed 45.7 ps in the first round.
+ECO_HOLD_CELLS        := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# cut layers whose grid vias must lie inside both straps they join
+GRID_VIA_LAYERS       := V5 V6 V7 V8

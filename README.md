@@ -48,7 +48,7 @@ the SRAM inputs). The open items are in `signoff/pending` and below.
 | scan shift through every chain | all pass | 16 of 16 on the routed frozen RTL (4,284 shift cycles, longest chain 2,110 flops) | `make scan-sim` on the clean build's final database, [record](runs/freeze_signoff.rst) |
 | setup at SS, routed | WNS 0 | func -78.1 ps, shift -39.4 ps (first pass: -323 ps) | `make signoff` on the clean build, [record](runs/freeze_signoff.rst) |
 | hold at SS and FF, routed | 0 | SS -24.3 ps, FF -78.5 ps in both modes (first pass: -93 ps, -125 ps) | same run |
-| static IR drop at SS | 3% per rail | 17.7% VDD, 16.6% VSS on the first pass (missed); 2.42% VDD, 1.85% VSS with the current grid on a regridded copy; not yet read on the clean build | `signoff run` on the first pass, [record](runs/first_route.rst); [record](runs/power_grid.rst) |
+| static IR drop at SS | 3% per rail | 2.17% VDD, 1.93% VSS at 212 mW on the clean build (first pass: 17.7%, 16.6%) | `signoff run --only ir,power,routing` on the clean build, [record](runs/eco.rst) |
 | DRC | no class beyond a stock block's | router 0 violations; deck: 28 V7.AUX.1 slivers at the grid's M7 to M8 vias (193 of 961 windows) | same run |
 | LVS | pass | pass | same run |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
@@ -131,16 +131,26 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   1.5 times that, so it passes; the limits thus misstate the plan. A pending
   row cannot carry this, since the sign-off removes rows under which nothing
   fails (`signoff run --only size` said so on such a row).
-- The clean build's sign-off run shows what the flow has yet to do after
-  detailed routing: no repair runs on routed parasitics (setup -78 ps at SS,
-  358 slew misses at SS), hold is repaired at SS only (-78.5 ps at FF at the
-  payload SRAMs' inputs), and the grid's M7 to M8 via arrays leave 12 nm
-  slivers (V7.AUX.1). `make eco` is the stage for the first two; it has not
-  run on this database ([record](runs/freeze_signoff.rst)).
-- The RTL comparison pairs registers by name, and synthesis names the seven
-  counters of `u_core_registers` in two flattened groups, so 32 registers
-  meet another counter's bits; keeping register names through synthesis is
-  the next step. This reading of the names was not proved by a run.
+- The repair stage after detailed routing (`make eco`) has run its two
+  repair rounds on the clean build: setup at SS went from -78.1 ps to -9.2 ps
+  and hold at FF from -78.5 ps to +8.0 ps with 13,810 hold buffers, on
+  routed parasitics for the unchanged nets. Routing the result with the old
+  wires in place grew to 3,021,124 violations in the router's first
+  iteration and was stopped, so no repaired database exists yet
+  ([record](runs/eco.rst)). The stage now routes every net again from the
+  guides, which takes about 3 hours on 14 threads; that has not run.
+- Synthesis now maps arrays to registers one word per element, so the
+  register names match the RTL's (the counters of `u_core_registers` came out
+  as two wide words before). The routed database predates this change, and
+  the RTL comparison on it still pairs the wrong counters.
+- On routed parasitics `core_clk` misses its insertion and skew caps at SS
+  (382.9 ps and 124.0 ps). The latest registers hang on the elbow region's
+  leaf buffers, whose long leaf nets add up to 87 ps (`clkbuf_leaf_7`, 21
+  clock-gate clones), while the other regions carry delay buffers sized on
+  placement parasitics. The SRAM clock pins sit at the far end of leaf nets
+  (71 ps of wire and 180 ps of slew at `u_payload_bank0_2`). With the
+  SRAMs' 50 ps hold time, that causes the 500 FF hold misses at their inputs.
+  Neither has been reworked.
 - Legalization with the lane fence groups in place pushed the lane cells
   outward (132,851 um of movement, 8% more wire), and the lane aligners of
   `rx0_clk` to `rx2_clk` then failed setup by up to -223 ps. The flow of
@@ -155,8 +165,6 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   processor time of the first pass's netlist was not found; the clock root
   rule is not the cause, since a run without it (`ROUTE_CLOCK_NDR := 0`, now
   the setting) grew at the same pace.
-- `make eco` (one repair round on the routed database) is written but has not
-  run end to end, and `make final` does not use it.
 - Setup after the clock tree reads about -350 ps before repair, most of it at
   clock-gate clone enables, whose clock arrives one cluster stage ahead of
   their registers. The bounded repair closes it, at the cost of buffers.

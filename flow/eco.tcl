@@ -40,10 +40,9 @@ close $rc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF)
-# Placement estimates first, which the routed parasitics then replace net by net: a net that
-# the repair changes falls back to the estimate, where without one it has no wire at all
-# (EST-0027) and buffering a long net fails (RSZ-0075, on 9 drivers in the first round).
-estimate_parasitics -placement
+# A net that the repair changes has no parasitics until it is routed (EST-0027), so buffering
+# a long net can fail (RSZ-0075). Placement estimates under the SPEF stop repair_design with
+# EST-0104 (inconsistent parasitics state).
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(SPEF)
 }

@@ -66,8 +66,11 @@ its console output during the run:
 ``repair_design`` buffered little: with routed parasitics and no estimate,
 OpenROAD warned EST-0027 and failed to buffer several long nets (RSZ-0075),
 and the shift round below still read 447 ps of slew in the fourth unpacker
-window. ``eco.tcl`` now makes placement estimates before it reads the routed
-parasitics, so that a changed net has an estimate (not yet run end to end).
+window. Placement estimates made before the routed parasitics are read were
+tried on the same database (``build/ecotest``, 4 threads): the figures before
+repair stayed exactly as above, but ``repair_design`` then stopped with
+``[ERROR EST-0104] inconsistent parasitics state``, so the change was taken
+out again. The slew misses need another way in the next round.
 
 The shift round (``6_4_eco_shift.log``) ran with the HB cells freed and 20%
 allowed. It read the database after the functional round, whose 13,585

@@ -41,15 +41,5 @@ if {!$::env(ROUTE_CLOCK_NDR)} {
   utl::report "clock root rule taken off $ndr_nets nets for detailed routing"
 }
 
-detailed_route -output_drc $::env(REPORT_DIR)/6_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORT_DIR)/6_2_antennas.rpt
-
-# The rows are filled after routing, which leaves the router about 270,000 fewer
-# instances; with them in place its first iteration outgrew the machine's 47 GB on
-# 10 threads. A filler must match its neighbours' threshold implant, so every flavour
-# is offered. Decaps stay out, since their M1 shapes could break spacing to the
-# router's M1 pin patches.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT)
+source $::env(FLOW_DIR)/route_fill.tcl
+route_and_fill 6_2_route

@@ -1,6 +1,5 @@
-# Detailed routing after the repair rounds of eco.tcl, from the guides that global routing
-# left for every net, then the rows are filled again as in detail_route.tcl.
 source $::env(FLOW_DIR)/grid_vias.tcl
+source $::env(FLOW_DIR)/route_fill.tcl
 read_db $::env(INPUT)
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 drop_loose_grid_vias
@@ -18,9 +17,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::report "eco route: wires of $destroyed nets removed"
-detailed_route -output_drc $::env(REPORT_DIR)/6_5_eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas -report_file $::env(REPORT_DIR)/6_5_eco_antennas.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT)
+route_and_fill 6_5_eco_route

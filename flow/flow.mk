@@ -56,7 +56,7 @@ PLACE_INPUTS     := $(FLOW_BUILD)/3_pdn.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) $(a
                     fences.py stitch.py plan.py timing.tcl layer_rc.tcl check_sdc.tcl)
 
 GRT_INPUTS       := $(FLOW_BUILD)/5_cts.odb $(sort $(FUNC_SDC)) $(addprefix $(FLOW_DIR)/,global_route.tcl cts_lib.tcl timing.tcl layer_rc.tcl)
-DRT_INPUTS       := $(FLOW_BUILD)/6_1_grt.odb $(addprefix $(FLOW_DIR)/,detail_route.tcl timing.tcl)
+DRT_INPUTS       := $(FLOW_BUILD)/6_1_grt.odb $(addprefix $(FLOW_DIR)/,detail_route.tcl route_fill.tcl timing.tcl)
 GDS_INPUTS       := $(FLOW_BUILD)/6_5_eco_route.odb $(addprefix $(FLOW_DIR)/,final.tcl rename_cells.tcl timing.tcl)
 
 $(STAMPS)/synth: FORCE

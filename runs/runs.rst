@@ -29,8 +29,13 @@ clock tree, d160710        clock tree   -131.5     -2.76     5.0     n/a       n
 clock tree, 739c619        clock tree   -8.3       -0.017    5.0     n/a       n/a    87,569 core  frozen_route.rst
 global route, 739c619      global rte   -36.6      -0.48     5.0     0         n/a    87,569 core  frozen_route.rst
 route and sign-off, frz.   routed       -78.1      -11.53    -24.3   0         28     87,569 core  freeze_signoff.rst
+repair rounds, 6f754bd     repair       -9.2       -0.045    +14.6   n/a       n/a    87,569 core  eco.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
 ``TLP_SLOTS``), bench_integration.rst (bench bring-up), mutants.rst. The row "route and sign-off, frz." is the clean build of the frozen RTL
 with the flow of 13a2f9b; its DRC figure counts the deck's markers (the router left none).
+The row "repair rounds" is the repair stage on that routed database before its
+routing, with routed parasitics on unchanged nets and no wire on changed ones;
+at FF its hold read -45.7 ps after the functional round, and +8.0 ps in
+shift mode after the shift round.

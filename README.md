@@ -132,9 +132,11 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   row cannot carry this, since the sign-off removes rows under which nothing
   fails (`signoff run --only size` said so on such a row).
 - The repair stage after detailed routing (`make eco`) has run its two
-  repair rounds on the clean build: setup at SS went from -78.1 ps to -9.2 ps
-  and hold at FF from -78.5 ps to +8.0 ps with 13,810 hold buffers, on
-  routed parasitics for the unchanged nets. Routing the result with the old
+  repair rounds on the clean build: setup at SS went from -78.1 ps to -9.2 ps,
+  and hold at FF from -78.5 ps to -45.7 ps after 13,380 buffers in the
+  functional round and to +8.0 ps in shift mode after 430 HB cells in the
+  shift round (functional FF hold after both rounds was not read). Unchanged
+  nets carried routed parasitics, changed ones none. Routing the result with the old
   wires in place grew to 3,021,124 violations in the router's first
   iteration and was stopped, so no repaired database exists yet
   ([record](runs/eco.rst)). The stage now routes every net again from the

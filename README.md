@@ -84,7 +84,8 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, repair |
 | `make grt`, `make route` | global routing with its repair, then fillers and detailed routing |
-| `make final` | final database, DEF and GDS |
+| `make eco` | repair on the routed database in each mode at SS and FF, grid via clean-up, routing again from the guides |
+| `make final` | final database, DEF and GDS of the repaired database |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
 | `make gray-report` | delay and bit skew of the eight Gray buses at SS, TT and FF |
 | `make scan-sim` | shifts a pattern through all 16 scan chains of the final netlist |

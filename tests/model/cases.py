@@ -710,6 +710,21 @@ def case_resets():
     partner.tag = 0xC000
     partner.ordered_set()
     paced_traffic(partner, rng, 6, beats_per_flit=4)
+
+    # three ordered sets of four SKP words let the deskew catch up on the words held since the late lock, then
+    # lane 1 falls four words behind every other lane while its read pointer still differs from theirs
+    partner.flush()
+    for _ in range(3):
+        partner.ordered_set([4] * ln.LANES)
+        partner.idle()
+    while True:
+        ends = lane_ends(case)
+        behind = ends[1] - max(end for lane, end in enumerate(ends) if lane != 1)
+        if behind >= 4:
+            break
+        partner.ordered_set([1 + min(3, 4 - behind) if lane == 1 else 1 for lane in range(ln.LANES)])
+        partner.idle()
+    paced_traffic(partner, rng, 4, beats_per_flit=4)
     finish(case, partner)
     return case
 

@@ -61,7 +61,7 @@ proc legalize {} {
   # a cell put back on its side is held there once legal, so the next run moves others
   set held {}
   set moved {}
-  for {set round 0} {$round < 8 && ($round == 0 || [llength $moved])} {incr round} {
+  for {set round 0} {$round < 16 && ($round == 0 || [llength $moved])} {incr round} {
     detailed_placement
     foreach inst $moved {
       $inst setPlacementStatus FIRM

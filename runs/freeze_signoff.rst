@@ -265,5 +265,65 @@ the Gray buses at most 148.4 ps with 46.1 ps of skew. The clock report ends:
    FAIL core_clk at SS: skew 124.0 ps, over 80 ps
    clock-report: 2 failures
 
-The rest of the sign-off run (IR drop, power, routing and its verdict) had not
-ended when this record was written.
+That run was stopped with the session before IR drop, power, routing and its
+verdict had printed.
+
+Whole run with a verdict
+------------------------
+
+The same database was judged again by a whole run with its figures recorded:
+``signoff run -j 14 signoff/massif_tlrx.toml -D flow=massif_tlrx --record``,
+started at 21:30 of the next session, with the pending row for IR drop taken
+out (IR drop had passed in a separate run, record: eco.rst). Its check lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 135 s
+   PASS  design       14 of 14 items passed, 137 s
+   PASS  bench        20 of 20 items passed, 156 s
+   PASS  coverage     3 of 3 items passed, 321 s
+   PASS  equiv        6 of 6 items passed, 358 s
+   PASS  mutants      2 of 2 items passed, 448 s
+   PASS  gatesim      24 of 24 items passed, 815 s
+   PASS  crossings    12 of 12 items passed, 1247 s
+   N/A   antenna      the kit has no antenna rules
+   OPEN  drc          3 of 4 items passed, 1941 s
+   OPEN  rtl          5 of 6 items passed, 2196 s
+   PASS  placement    4 of 4 items passed, 2716 s
+   PASS  power        8 of 8 items passed, 4268 s
+   PASS  lvs          7 of 7 items passed, 5027 s
+   PASS  grid         7 of 7 items passed, 5477 s
+   PASS  macros       11 of 11 items passed, 5880 s
+   OPEN  electrical   0 of 13 items passed, 6631 s
+   PASS  parasitics   3 of 3 items passed, 6642 s
+   OPEN  slack        39 of 48 items passed, 6649 s
+   PASS  corners      11 of 11 items passed, 6649 s
+   PASS  ir           2 of 2 items passed, 6867 s
+   PASS  exceptions   3 of 3 items passed, 11059 s
+   PASS  constrained  19 of 19 items passed, 11059 s
+   FAIL  clocks       35 of 40 items passed, 11060 s
+           fail port_skew/func/SS/core_clk: 0.062421 ns (at most 0.05), u_pool_manager/u_egress/tdata_n[149]$_DFF_P_/CLK at 0.3676, mean 0.3052; 209 of 626 port registers over
+           fail slew/func/TT: 127.89 ps (at most 60), u_pool_manager/g_block_queue[0].u_block_queue/entry_data[383]$_DFF_P_/CLK; 14 of 25179 pins over
+   PASS  sdc          27 of 27 items passed, 11062 s
+   PASS  routing      5 of 5 items passed, 12557 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL massif_tlrx (not signed off): 23 passed; failed: clocks; open: rtl, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every item that failed before has a pending row, so those checks read OPEN.
+The clocks check, which the earlier run had not reached, fails on two items
+that had no row: the port registers of ``core_clk`` stand up to 62.4 ps from
+their mean arrival at SS (at most 50 ps, 209 of 626 registers), and 14 clock
+pins have up to 127.9 ps of slew at TT (at most 60 ps). Both now have pending
+rows. The electrical check's last item is ``port_buffers``: 455 output ports
+(``m_axis_tdata`` and the rest) meet logic with no buffer, since the flow
+buffers the inputs only (``buffer_ports -inputs``). The run took 3 hours 30 minutes; the routing check
+(12,557 s) and the timing audits ended last. Its 18 figures are in
+``runs/signoff.csv`` (setup slack -0.078 ns, power 212.15 mW, wire
+1,821,300 um, 146,580 cells).

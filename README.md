@@ -17,14 +17,21 @@ each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 
 **Status: not signed off.** The RTL is frozen at commit 3358bbf. Its bench,
-coverage, mutants and protocol models pass. A clean build of it with the
-current flow (every stage from synthesis, [record](runs/freeze_signoff.rst))
-routed without a router violation (3 hours 7 minutes on 14 threads) and went
-through a whole sign-off run: bench, coverage, mutants, equivalence with the
-synthesized netlist, gate simulation, grid, placement and LVS pass; DRC fails
-on 28 slivers at the grid's M7 to M8 vias, the RTL comparison on one register
-naming, and timing at SS and FF by up to -78 ps (setup at SS, hold at FF at
-the SRAM inputs). The open items are in `signoff/pending` and below.
+coverage, mutants and protocol models pass. A clean build of it with the flow
+of 13a2f9b (every stage from synthesis, [record](runs/freeze_signoff.rst))
+routed without a router violation and went through a whole sign-off run with
+its figures recorded (`runs/signoff.csv`). The verdict is SIGNOFF FAIL: the
+clocks check fails on items that had no pending row, and rtl, drc, slack and
+electrical are open. Bench, coverage, mutants, equivalence, gate simulation,
+crossings, placement, grid, macros, LVS, power, IR drop and the corners pass.
+The open items are DRC (28 slivers at the grid's M7 to M8 vias), the RTL
+comparison (one naming of the core registers' counters), slew, one
+capacitance limit and 455 output ports without a buffer, timing at SS and FF
+by up to -78 ps (setup at SS, hold at FF), and the clocks (port register skew
+62.4 ps against 50 ps, clock pin slew at TT 127.9 ps against 60 ps). Each
+stands in `signoff/pending` and below. The repair stage for slew and timing,
+the grid via clean-up and the synthesis naming fix are in the flow but not yet
+through a routed database ([record](runs/eco.rst)).
 
 ## Targets and results
 
@@ -33,7 +40,7 @@ the SRAM inputs). The open items are in `signoff/pending` and below.
 | latency, one header-only TLP, last lane word read to header on AXI | 13 cycles | 8 cycles | bench `+test=latency`, `make bench` at 3358bbf |
 | sustained rate | 8.0 cycles per flit | 8.000 | bench `+test=workload`, same run |
 | bench runs | all pass | 20 of 20 items | same run |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `make function` on the RTL of 3358bbf, [record](runs/rtl_timing.rst) |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (28 of 30 before the longer `resets` case) | `make function` at 3d8cd7a, [record](runs/mutants.rst) |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | same run |
 | cells | about 50,000 planned, 1.5 times that at most without buffers and ties | 146,596 with buffers, 129,736 without buffers and ties (missed; the sign-off's size check reads the limits' 100,000 as the plan and allows 150,000) | `make place` at 3358bbf, [record](runs/rtl_timing.rst); count from its synthesis statistics |
 | SLVT share | 35% of cells at most | 30.9% placed | same run, `make flow-check` |
@@ -52,7 +59,7 @@ the SRAM inputs). The open items are in `signoff/pending` and below.
 | DRC | no class beyond a stock block's | router 0 violations; deck: 28 V7.AUX.1 slivers at the grid's M7 to M8 vias (193 of 961 windows) | same run |
 | LVS | pass | pass | same run |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | fails on drc, rtl and slack at least (the run's verdict is in [its record](runs/freeze_signoff.rst) where it was printed in time) | same run |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks fails; rtl, drc, slack and electrical are open | `signoff run --record` on the clean build, [record](runs/freeze_signoff.rst) |
 
 ## Tools
 

@@ -117,3 +117,26 @@ from the guides, as the first detailed routing did (about 3 hours on 14
 threads); that has not been run. No repaired database was routed, so the
 whole sign-off run of this session judges the clean build without repair
 (record: freeze_signoff.rst).
+
+Build of the current flow up to global routing
+----------------------------------------------
+
+With the synthesis change (arrays mapped one word per element) the flow was
+run from synthesis to global routing in a folder of its own
+(``make grt FLOW_BUILD=build/next THREADS=8``, flow of 355eb56, then
+bf1fdf2 from the tree stage on). The tree stage's legalization first stopped
+with two cells across a fence edge after its 8 rounds, and ended in round 8
+once it was allowed 16. Figures at SS in func:
+
+===============  ======================================================
+stage            figures
+===============  ======================================================
+synthesis        146,113 cells, count[0..6][0..15] in the core registers
+placement        WNS -46.77 ps, TNS -0.16 ns
+clock tree       setup +0.5 ps, hold +5.0 ps after repair; region mean
+                 latency 286.5 to 298.7 ps
+global route     setup +0.22 ps, TNS 0, hold +5.03 ps (717 hold buffers),
+                 no overflow, 2,127,885 um
+===============  ======================================================
+
+This database was not routed in detail, and the repair stage has not run on it.

@@ -30,6 +30,9 @@ clock tree, 739c619        clock tree   -8.3       -0.017    5.0     n/a       n
 global route, 739c619      global rte   -36.6      -0.48     5.0     0         n/a    87,569 core  frozen_route.rst
 route and sign-off, frz.   routed       -78.1      -11.53    -24.3   0         28     87,569 core  freeze_signoff.rst
 repair rounds, 6f754bd     repair       -9.2       -0.045    +14.6   n/a       n/a    87,569 core  eco.rst
+placement, 355eb56         placement    -46.8      -0.16     n/a     n/a       n/a    87,569 core  eco.rst
+clock tree, bf1fdf2        clock tree   +0.5       0         5.0     n/a       n/a    87,569 core  eco.rst
+global route, bf1fdf2      global rte   +0.22      0         5.03    0         n/a    87,569 core  eco.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of

@@ -152,7 +152,9 @@ Flat timing across a hierarchy does not apply, since the block is flat.
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
   as two wide words before). The routed database predates this change, and
-  the RTL comparison on it still pairs the wrong counters.
+  the RTL comparison on it still pairs the wrong counters. A build with it
+  reached global routing at +0.22 ps setup and +5.03 ps hold without
+  overflow, and has not been routed in detail ([record](runs/eco.rst)).
 - On routed parasitics `core_clk` misses its insertion and skew caps at SS
   (382.9 ps and 124.0 ps). The latest registers hang on the elbow region's
   leaf buffers, whose long leaf nets add up to 87 ps (`clkbuf_leaf_7`, 21

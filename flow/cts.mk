@@ -1,7 +1,7 @@
 CTS_SETTINGS   := SLOW_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER CLOCK_LAYER CLOCK_GATE_CELL \
                   CLOCK_LEAF_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_SPAN TRUNK_BUFFER TRUNK_PITCH CLOCK_BUFFERS \
                   CLOCK_ROOT_BUFFER TREE_CLUSTER_SIZE TREE_CLUSTER_DIAMETER DELAY_BUFFER DELAY_BUFFER_PS \
-                  HOLD_MARGIN REPAIR_TNS REPAIR_PASSES
+                  HOLD_MARGIN REPAIR_TNS REPAIR_PASSES FAST_LIBS HOLD_CELLS HOLD_BUFFER_PCT MACRO_HALO
 CTS_INPUTS     := $(FLOW_BUILD)/4_place.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) $(addprefix $(FLOW_DIR)/,cts_legalize.tcl \
                   clock_plan.py cts.tcl cts_balance.tcl cts_repair.tcl cts_shift_hold.tcl cts_lib.tcl plan.py timing.tcl \
                   layer_rc.tcl)
@@ -22,9 +22,9 @@ $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts
 	  $(OPENROAD) -log $(LOGS)/5_3_tree.log $(FLOW_DIR)/cts.tcl
 	INPUT=$(OBJECTS)/5_3_tree.odb OUTPUT=$(OBJECTS)/5_4_balance.odb SDC_FILES="$(FUNC_SDC)" \
 	  $(OPENROAD) -log $(LOGS)/5_4_balance.log $(FLOW_DIR)/cts_balance.tcl
-	INPUT=$(OBJECTS)/5_4_balance.odb OUTPUT=$(OBJECTS)/5_5_repair.odb SDC_FILES="$(FUNC_SDC)" \
+	INPUT=$(OBJECTS)/5_4_balance.odb OUTPUT=$(OBJECTS)/5_5_repair.odb SDC_FILES="$(FUNC_SDC)" FAST_CORNER=1 \
 	  $(OPENROAD) -log $(LOGS)/5_5_repair.log $(FLOW_DIR)/cts_repair.tcl
-	INPUT=$(OBJECTS)/5_5_repair.odb OUTPUT=$(OBJECTS)/5_6_shift_hold.odb SDC_FILES="$(SHIFT_SDC)" \
+	INPUT=$(OBJECTS)/5_5_repair.odb OUTPUT=$(OBJECTS)/5_6_shift_hold.odb SDC_FILES="$(SHIFT_SDC)" FAST_CORNER=1 \
 	  $(OPENROAD) -log $(LOGS)/5_6_shift_hold.log $(FLOW_DIR)/cts_shift_hold.tcl
 	cp $(OBJECTS)/5_6_shift_hold.odb $@
 

@@ -77,10 +77,16 @@ foreach lane $lanes {
 }
 
 # SRAM clock pins
-# Each pin joins the nearest leaf net that has no SRAM pin yet, so it is clocked one cluster
-# stage ahead of the registers around it, which helps the hold time at its inputs, and no
-# leaf net carries the wire to more than one macro.
+# Each pin is fed from the nearest leaf net that feeds no other SRAM yet, so it is clocked
+# one cluster stage ahead of the registers around it, which helps the hold time at its
+# inputs. A core_clk pin gets a buffer of its own beside it, a sibling of that leaf net's
+# tree buffer: hung on the leaf net itself, the pin sat at the far end of up to 70 um of
+# wire, and in the routed frozen RTL the registers on such a net came 93 ps later than the
+# placement estimate while the pin saw 180 ps of slew. The lane clocks' pins stay on their
+# leaf nets, since a buffer beside the SRAM would stand outside the lane's fence.
 set taken {}
+set sram_buffer [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -101,11 +107,32 @@ foreach inst [$block getInsts] {
       }
     }
     set net [lindex $best 1]
-    $iterm connect $net
     lappend taken [$net getName]
-    utl::report [format "%s/%s hangs on %s, %.1f um away" [$inst getName] $pin_name [$net getName] \
-      [ord::dbu_to_microns [lindex $best 0]]]
+    set leaf_driver [[$net getFirstOutput] getInst]
+    if {[string match core_clk_* $root] && [is_tree_buffer $leaf_driver]} {
+      set name sram_clk_buf$sram_buffers
+      set buffer [odb::dbInst_create $block $sram_buffer $name]
+      $buffer setSourceType TIMING
+      # left of the pin, which is on the macro's left edge; legalization finds the site
+      set width [$sram_buffer getWidth]
+      set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+      $buffer setLocation [expr {$x - $halo - 2 * $width}] [expr {$y - [$sram_buffer getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set own [odb::dbNet_create $block sram_clk$sram_buffers]
+      $own setSigType CLOCK
+      [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $own
+      $iterm connect $own
+      incr sram_buffers
+      utl::report [format "%s/%s gets %s beside it, fed like %s, %.1f um away" [$inst getName] $pin_name \
+        $name [$net getName] [ord::dbu_to_microns [lindex $best 0]]]
+    } else {
+      $iterm connect $net
+      utl::report [format "%s/%s hangs on %s, %.1f um away" [$inst getName] $pin_name [$net getName] \
+        [ord::dbu_to_microns [lindex $best 0]]]
+    }
   }
 }
+utl::report "$sram_buffers SRAM clock buffers"
 estimate_parasitics -placement
 write_db $::env(OUTPUT)

@@ -25,7 +25,7 @@ report_slack "before repair"
 
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_passes $::env(REPAIR_PASSES)
 report_slack "after setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 report_slack "after hold repair"
 
 legalize

@@ -9,7 +9,7 @@ report_worst_slack -min
 
 # In shift the reset synchronizers are bypassed, so each reset port reaches its flops
 # straight and has a removal check that the functional repair never saw.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 
 legalize
 check_placement -verbose

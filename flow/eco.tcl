@@ -3,22 +3,11 @@
 # moved; those lose their wires and get new guides, and eco_route.tcl routes them.
 source $::env(FLOW_DIR)/cts_lib.tcl
 
-# Two corners: timing.tcl reads the slow Liberty, here for corner SS only, and the fast
-# Liberty follows for FF. Hold is then repaired where it is tightest (FF) without
-# losing the slow corner, which is where the flow's earlier stages repair.
-define_corners SS FF
-rename read_liberty read_liberty_any_corner
-proc read_liberty {args} {
-  read_liberty_any_corner -corner SS {*}$args
-}
+# Two corners (FAST_CORNER=1 in timing.tcl): hold is repaired where it is tightest (FF)
+# without losing the slow corner.
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
-rename read_liberty {}
-rename read_liberty_any_corner read_liberty
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner FF $lib
-}
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -46,20 +35,11 @@ write_spef $::env(SPEF)
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(SPEF)
 }
-proc report_corners {when} {
-  foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    set line "$when, $corner:"
-    foreach side {max min} {
-      append line [format " %s WNS %.1f ps TNS %.1f ps" [dict get {max setup min hold} $side] \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-    utl::report $line
-  }
+proc report_round {when} {
+  report_corners $when
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
 }
-report_corners before
+report_round before
 
 # every cell and the pins of every net, to find what the repair touched
 set before {}
@@ -88,15 +68,12 @@ foreach step $::env(ECO_STEPS) {
         -max_passes $::env(ECO_REPAIR_PASSES)
     }
     hold {
-      if {[info exists ::env(ECO_HOLD_CELLS)]} {
-        unset_dont_use $::env(ECO_HOLD_CELLS)
-      }
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+      repair_hold $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
         -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
     }
     default { error "unknown ECO step $step" }
   }
-  report_corners "after $step"
+  report_round "after $step"
 }
 
 # Only new and resized cells may move, so every other cell is locked while they are legalized.
@@ -151,4 +128,4 @@ foreach inst [$block getInsts] {
 utl::report "eco: $added cells added, $resized resized, $rerouted nets to reroute"
 global_route -end_incremental -allow_congestion
 write_db $::env(OUTPUT)
-report_corners "after legalization (placement estimates on the changed nets)"
+report_round "after legalization (placement estimates on the changed nets)"

@@ -65,6 +65,12 @@ ROUTE_REPAIR          := 1
 ROUTE_CLOCK_NDR       := 0
 ROUTE_REPAIR_TNS      := 100
 ROUTE_REPAIR_PASSES   := 4
+# Global routing's repair keeps 20% of the slew and capacitance limits and 20 ps of setup in
+# hand, since detailed routing took the frozen RTL from -36.6 to -78.1 ps of setup at SS and
+# left 357 pins over the slew limit. Hold buffers are at most this share of the cells.
+ROUTE_SLEW_MARGIN     := 20
+ROUTE_SETUP_MARGIN    := 20
+HOLD_BUFFER_PCT       := 20
 FILL_CELLS            := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # GDS: the fakeregfile macros have a LEF and no layout
@@ -99,9 +105,10 @@ ECO_REPAIR_PASSES     := 2
 ECO_SETUP_MARGIN      := 10
 ECO_HOLD_MARGIN       := 8
 ECO_HOLD_BUFFER_PCT   := 20
-# The kit's hold buffers, barred everywhere else by *xp*: at FF a BUFx2 gives about 10 ps, so
-# the 78 ps at the SRAM inputs took 13,380 BUFx2 and still missed 45.7 ps in the first round.
-ECO_HOLD_CELLS        := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+# The kit's hold buffers, barred everywhere else by *xp*, for hold repair only: at FF a BUFx2
+# gives about 10 ps, so the 78 ps at the SRAM inputs of the routed frozen RTL took 13,380
+# BUFx2 and still missed 45.7 ps in the first repair round without them.
+HOLD_CELLS            := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
                          HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # cut layers whose grid vias must lie inside both straps they join
 GRID_VIA_LAYERS       := V5 V6 V7 V8

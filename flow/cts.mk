@@ -3,7 +3,7 @@ CTS_SETTINGS   := SLOW_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER C
                   CLOCK_ROOT_BUFFER TREE_CLUSTER_SIZE TREE_CLUSTER_DIAMETER DELAY_BUFFER DELAY_BUFFER_PS \
                   HOLD_MARGIN REPAIR_TNS REPAIR_PASSES FAST_LIBS HOLD_CELLS HOLD_BUFFER_PCT MACRO_HALO
 CTS_INPUTS     := $(FLOW_BUILD)/4_place.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) $(addprefix $(FLOW_DIR)/,cts_legalize.tcl \
-                  clock_plan.py cts.tcl cts_balance.tcl cts_repair.tcl cts_shift_hold.tcl cts_lib.tcl plan.py timing.tcl \
+                  clock_plan.py cts.tcl cts_balance.tcl cts_repair.tcl cts_hold.tcl cts_lib.tcl plan.py timing.tcl \
                   layer_rc.tcl)
 REPORT_SETTINGS := CLOCK_INSERTION_PS CLOCK_SKEW_PS LANE_INSERTION_PS SLVT_MAX_PCT
 export $(sort $(CTS_SETTINGS) $(REPORT_SETTINGS))
@@ -22,11 +22,13 @@ $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts
 	  $(OPENROAD) -log $(LOGS)/5_3_tree.log $(FLOW_DIR)/cts.tcl
 	INPUT=$(OBJECTS)/5_3_tree.odb OUTPUT=$(OBJECTS)/5_4_balance.odb SDC_FILES="$(FUNC_SDC)" \
 	  $(OPENROAD) -log $(LOGS)/5_4_balance.log $(FLOW_DIR)/cts_balance.tcl
-	INPUT=$(OBJECTS)/5_4_balance.odb OUTPUT=$(OBJECTS)/5_5_repair.odb SDC_FILES="$(FUNC_SDC)" FAST_CORNER=1 \
+	INPUT=$(OBJECTS)/5_4_balance.odb OUTPUT=$(OBJECTS)/5_5_repair.odb SDC_FILES="$(FUNC_SDC)" \
 	  $(OPENROAD) -log $(LOGS)/5_5_repair.log $(FLOW_DIR)/cts_repair.tcl
-	INPUT=$(OBJECTS)/5_5_repair.odb OUTPUT=$(OBJECTS)/5_6_shift_hold.odb SDC_FILES="$(SHIFT_SDC)" FAST_CORNER=1 \
-	  $(OPENROAD) -log $(LOGS)/5_6_shift_hold.log $(FLOW_DIR)/cts_shift_hold.tcl
-	cp $(OBJECTS)/5_6_shift_hold.odb $@
+	INPUT=$(OBJECTS)/5_5_repair.odb OUTPUT=$(OBJECTS)/5_6_hold.odb SDC_FILES="$(FUNC_SDC)" FAST_CORNER=1 \
+	  $(OPENROAD) -log $(LOGS)/5_6_hold.log $(FLOW_DIR)/cts_hold.tcl
+	INPUT=$(OBJECTS)/5_6_hold.odb OUTPUT=$(OBJECTS)/5_7_shift_hold.odb SDC_FILES="$(SHIFT_SDC)" FAST_CORNER=1 \
+	  $(OPENROAD) -log $(LOGS)/5_7_shift_hold.log $(FLOW_DIR)/cts_hold.tcl
+	cp $(OBJECTS)/5_7_shift_hold.odb $@
 
 # one session for each corner, so that only that corner's Liberty is loaded
 CORNER_LIBS_SS := $(SLOW_LIBS)

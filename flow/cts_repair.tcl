@@ -1,3 +1,4 @@
+# Setup repair after the tree, at SS, on placement parasitics; hold follows in cts_hold.tcl.
 source $::env(FLOW_DIR)/cts_lib.tcl
 read_db $::env(INPUT)
 source $::env(FLOW_DIR)/timing.tcl
@@ -13,24 +14,14 @@ foreach sdc $::env(SDC_FILES) {
 }
 estimate_parasitics -placement
 
-proc report_slack {when} {
-  set figures {}
-  foreach {name value} [list "setup WNS" [sta::worst_slack_cmd max] "setup TNS" [sta::total_negative_slack_cmd max] \
-                          "hold WNS" [sta::worst_slack_cmd min] "hold TNS" [sta::total_negative_slack_cmd min]] {
-    lappend figures [format "%s %.1f ps" $name [sta::time_sta_ui $value]]
-  }
-  utl::report "$when: [join $figures {, }]"
-}
-report_slack "before repair"
+report_corners "before repair"
 
 repair_timing -setup -repair_tns $::env(REPAIR_TNS) -max_passes $::env(REPAIR_PASSES)
-report_slack "after setup repair"
-repair_hold $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
-report_slack "after hold repair"
+report_corners "after setup repair"
 
 legalize
 check_placement -verbose
 estimate_parasitics -placement
-report_slack "after legalization"
+report_corners "after legalization"
 report_design_area
 write_db $::env(OUTPUT)

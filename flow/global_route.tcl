@@ -30,15 +30,15 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_corners "global route"
 
-# Electrical and setup repair on global-route parasitics, at SS and FF (FAST_CORNER).
-# Routing made the frozen RTL's slew and setup worse than the global route's estimate
-# (setup -36.6 to -78.1 ps), so slew, capacitance and setup keep margins.
-# Hold is repaired on placement parasitics instead. Against the extracted clock arrivals
-# of the routed frozen RTL at SS, the global route's estimate put 5% of the core_clk pins
-# 140 ps or more late and some up to 88 ps early (the inner region's mean 52 ps late),
-# while the placement estimate's 5% and 95% points were 17 ps late and 36 ps early; so
-# hold repair on the global route answers skew that routing does not make. Each hold
-# buffer there also reroutes its nets: at FF that ran for over half an hour on this block.
+# Electrical and setup repair on global-route parasitics at SS. Routing made the frozen
+# RTL's slew and setup worse than the global route's estimate (setup -36.6 to -78.1 ps),
+# so slew, capacitance and setup keep margins. The tree stage has repaired hold at SS and
+# FF; the hold that this stage's changes undo is repaired at SS here, on placement
+# parasitics. Against the extracted clock arrivals of the routed frozen RTL at SS, the
+# global route's estimate put 5% of the core_clk pins 140 ps or more late and some up to
+# 88 ps early (the inner region's mean 52 ps late), while the placement estimate's 5% and
+# 95% points were 17 ps late and 36 ps early; so hold repair on the global route answers
+# skew that routing does not make. Each hold buffer there also reroutes its nets.
 if {$::env(ROUTE_REPAIR)} {
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
   report_corners "after repair_design"

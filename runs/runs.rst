@@ -33,6 +33,8 @@ repair rounds, 6f754bd     repair       -9.2       -0.045    +14.6   n/a       n
 placement, 355eb56         placement    -46.8      -0.16     n/a     n/a       n/a    87,569 core  eco.rst
 clock tree, bf1fdf2        clock tree   +0.5       0         5.0     n/a       n/a    87,569 core  eco.rst
 global route, bf1fdf2      global rte   +0.22      0         5.03    0         n/a    87,569 core  eco.rst
+clock tree, 8767a4b        clock tree   -12.2      -0.17     14.9    n/a       n/a    87,569 core  tree_rework.rst
+global route, 8767a4b      global rte   +17.4      0         6.1     0         n/a    87,569 core  tree_rework.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -42,3 +44,7 @@ The row "repair rounds" is the repair stage on that routed database before its
 routing, with routed parasitics on unchanged nets and no wire on changed ones;
 at FF its hold read -45.7 ps after the functional round, and +8.0 ps in
 shift mode after the shift round.
+The rows of 8767a4b start from the placement of 355eb56's row. Their tree
+stage repairs hold at SS and FF (FF +4.2 ps after the tree); the global
+route row gives hold at SS on placement parasitics, since the global route's
+own estimate of the clock (-72.2 ps) is a poor guide to the routed one.

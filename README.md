@@ -31,7 +31,12 @@ by up to -78 ps (setup at SS, hold at FF), and the clocks (port register skew
 62.4 ps against 50 ps, clock pin slew at TT 127.9 ps against 60 ps). Each
 stands in `signoff/pending` and below. The repair stage for slew and timing,
 the grid via clean-up and the synthesis naming fix are in the flow but not yet
-through a routed database ([record](runs/eco.rst)).
+through a routed database ([record](runs/eco.rst)). Since then the tree stage
+repairs hold at SS and FF with the kit's hold cells, each `core_clk` SRAM
+clock pin has a buffer of its own, and global routing buffers the output
+ports and keeps margins on slew and setup; a build with these changes has
+reached global routing and is not yet routed in detail
+([record](runs/tree_rework.rst)).
 
 ## Targets and results
 
@@ -46,8 +51,9 @@ through a routed database ([record](runs/eco.rst)).
 | SLVT share | 35% of cells at most | 30.9% placed | same run, `make flow-check` |
 | utilization of the L | 52% | 47.0% placed | same run |
 | setup at SS, placed, func | WNS no worse than -50 ps | -11.8 ps, TNS -0.11 ns; -23.7 ps, TNS -0.29 ns with the flow of d160710 | same run; `make place` at d160710, [record](runs/frozen_route.rst) |
-| setup and hold at SS, global route, func | 0, 0 | +0.07 ps, +5.0 ps, no overflow | `make grt` on that placement with the flow of dda04c9, [record](runs/frozen_route.rst) |
-| core_clk mean latency after the tree, SS | 300 ps aimed, 350 ps cap | 287.6 to 297.3 ps by region (placement parasitics) | `make cts` at d160710, [record](runs/frozen_route.rst) |
+| setup and hold at SS, global route, func | 0, 0 | +17.4 ps on the global route's parasitics, +6.1 ps hold on placement parasitics, no overflow (flow of dda04c9: +0.07 ps, +5.0 ps) | `make grt FLOW_BUILD=build/cts3` with the flow of 8767a4b on the placement of 355eb56, [record](runs/tree_rework.rst) |
+| hold at SS and FF after the tree, func | 0 | +14.9 ps SS, +4.2 ps FF, 6,532 hold buffers (placement parasitics) | same build, tree stage, [record](runs/tree_rework.rst) |
+| core_clk mean latency after the tree, SS | 300 ps aimed, 350 ps cap | 286.5 to 298.0 ps by region; 269.5 to 313.0 ps, skew 43.5 ps over all registers (placement parasitics) | tree stage of 8767a4b in `build/cts3`, [record](runs/tree_rework.rst) |
 | clock insertion and skew at SS, routed frozen RTL | 350 ps and 80 ps core_clk, 150 ps lanes | core_clk 382.9 ps max, 124.0 ps skew (missed); lanes 127.6 to 135.0 ps max, skew 30.1 to 33.4 ps; SLVT 31.84% | `make clock-report` on the clean build's final database with the sign-off SPEFs, [record](runs/freeze_signoff.rst) |
 | core_clk insertion and skew at SS | 350 ps, 80 ps | 420.8 ps, 93.8 ps (missed) | `make clock-report` on the routed database of the first pass, [record](runs/first_route.rst) |
 | rx_clk insertion at SS | 150 ps | 145.9 to 188.1 ps (missed on three lanes) | same run |
@@ -89,8 +95,8 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make picture` | the layout picture above |
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
-| `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, repair |
-| `make grt`, `make route` | global routing with its repair, then fillers and detailed routing |
+| `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
+| `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
 | `make eco` | repair on the routed database in each mode at SS and FF, grid via clean-up, routing again from the guides |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
@@ -156,13 +162,16 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   reached global routing at +0.22 ps setup and +5.03 ps hold without
   overflow, and has not been routed in detail ([record](runs/eco.rst)).
 - On routed parasitics `core_clk` misses its insertion and skew caps at SS
-  (382.9 ps and 124.0 ps). The latest registers hang on the elbow region's
-  leaf buffers, whose long leaf nets add up to 87 ps (`clkbuf_leaf_7`, 21
-  clock-gate clones), while the other regions carry delay buffers sized on
-  placement parasitics. The SRAM clock pins sit at the far end of leaf nets
-  (71 ps of wire and 180 ps of slew at `u_payload_bank0_2`). With the
-  SRAMs' 50 ps hold time, that causes the 500 FF hold misses at their inputs.
-  Neither has been reworked.
+  (382.9 ps and 124.0 ps). Against the placement estimate that the tree
+  stage balances on, the routed clock came 16.5 ps later on average in the
+  elbow region and 9.2 ps earlier in the upper one, and up to 93.5 ps later
+  on single leaf nets among the SRAMs, whose routed wire ran to twice their
+  half perimeter or down on M2 and M3 ([record](runs/tree_rework.rst)). The
+  global route's estimate is no better guide (5% of the pins 140 ps or more
+  too late). The SRAM clock pins sat at the far end of leaf nets (71 ps of
+  wire and 180 ps of slew at `u_payload_bank0_2`); each `core_clk` SRAM pin
+  now has a buffer of its own beside it, not yet through routing. Nothing in
+  the flow yet balances the tree on routed parasitics.
 - Legalization with the lane fence groups in place pushed the lane cells
   outward (132,851 um of movement, 8% more wire), and the lane aligners of
   `rx0_clk` to `rx2_clk` then failed setup by up to -223 ps. The flow of
@@ -182,7 +191,8 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   their registers. The bounded repair closes it, at the cost of buffers.
 - `scan_en` and `test_mode` are held by case analysis in both modes, and
   `buffer_ports` skips such inputs, so they get their buffer trees at global
-  routing instead of a port buffer.
+  routing instead of a port buffer. The output ports get their buffers at
+  global routing too (689 in the build of [this record](runs/tree_rework.rst)).
 - The reset synchronizers and the 13 unit reset registers have no scan twin
   and sit on no chain.
 - The lane buffer macro has no timing arc between its write and read clocks,

@@ -2,6 +2,7 @@
 # the fast corner at once. Wires stay where they are except on nets whose pins changed or
 # moved; those lose their wires and get new guides, and eco_route.tcl routes them.
 source $::env(FLOW_DIR)/cts_lib.tcl
+source $::env(FLOW_DIR)/clock_skew.tcl
 
 # Two corners (FAST_CORNER=1 in timing.tcl): hold is repaired where it is tightest (FF)
 # without losing the slow corner.
@@ -62,6 +63,9 @@ remove_fillers
 global_route -start_incremental
 foreach step $::env(ECO_STEPS) {
   switch $step {
+    skew {
+      pad_early_clock_groups core_clk $::env(ECO_SKEW_WINDOW) $::env(DELAY_BUFFER_PS) $::env(ECO_SKEW_LIMIT)
+    }
     design { repair_design }
     setup {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \

@@ -105,6 +105,13 @@ ECO_REPAIR_PASSES     := 2
 ECO_SETUP_MARGIN      := 10
 ECO_HOLD_MARGIN       := 8
 ECO_HOLD_BUFFER_PCT   := 20
+# Steps of the functional round. "skew" (clock_skew.tcl) pads early core_clk register
+# groups to within ECO_SKEW_WINDOW ps of the mean, at most ECO_SKEW_LIMIT delay buffers a
+# group; it has run on placement parasitics only, not yet on a routed database, so it is
+# left out here.
+ECO_FUNC_STEPS        := design setup hold
+ECO_SKEW_WINDOW       := 30
+ECO_SKEW_LIMIT        := 4
 # The kit's hold buffers, barred everywhere else by *xp*, for hold repair only: at FF a BUFx2
 # gives about 10 ps, so the 78 ps at the SRAM inputs of the routed frozen RTL took 13,380
 # BUFx2 and still missed 45.7 ps in the first repair round without them.

@@ -208,3 +208,24 @@ Detailed routing
 ``make route FLOW_BUILD=build/cts3 THREADS=14`` started on that database with
 nothing else on the machine. It had not ended when this record was written;
 its figures, the repair rounds and a sign-off run are still to come.
+
+Clock balance step for the repair rounds
+----------------------------------------
+
+``flow/clock_skew.tcl`` gives the repair rounds a step ``skew``: each group
+of ``core_clk`` registers behind one driver whose mean late arrival lies more
+than ``ECO_SKEW_WINDOW`` before the mean of all gets up to ``ECO_SKEW_LIMIT``
+delay buffers ahead of that driver. It has run only in a scratch session on
+``build/cts3/5_cts.odb`` with placement parasitics at SS, called twice with a
+window of 20 ps, a step of 18 ps and a limit of 4::
+
+   before, default: setup WNS -20.9 ps TNS -65.8 ps hold WNS 14.3 ps TNS 0.0 ps
+   pad_early_clock_groups: core_clk mean 313.0 ps over 23221 registers; 16 of 3103 groups padded with 16 buffers, 18 groups over 20 ps late left alone
+   after, default: setup WNS -20.9 ps TNS -66.2 ps hold WNS 5.2 ps TNS 0.0 ps
+   pad_early_clock_groups: core_clk mean 313.0 ps over 23221 registers; 7 of 3103 groups padded with 7 buffers, 18 groups over 20 ps late left alone
+
+(The first attempt stopped at the second call, since buffer names were
+counted from zero in each call; names are now checked against the database.)
+The padding costs hold where the padded registers capture (14.3 to 5.2 ps at
+SS here), which the hold repair after it has to answer. The step is not in
+``ECO_FUNC_STEPS`` until it has run on a routed database.

@@ -172,6 +172,12 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   wire and 180 ps of slew at `u_payload_bank0_2`); each `core_clk` SRAM pin
   now has a buffer of its own beside it, not yet through routing. Nothing in
   the flow yet balances the tree on routed parasitics.
+- Global routing repairs at SS alone, since setup repair with both corners
+  loaded was too slow on this block, so hold at FF after its changes is not
+  measured before detailed routing; the repair rounds after routing judge
+  both corners. The same database read -12.2 ps of setup at SS with both
+  corners loaded and -4.2 ps with the slow corner alone; why was not looked
+  into ([record](runs/tree_rework.rst)).
 - Legalization with the lane fence groups in place pushed the lane cells
   outward (132,851 um of movement, 8% more wire), and the lane aligners of
   `rx0_clk` to `rx2_clk` then failed setup by up to -223 ps. The flow of

@@ -198,8 +198,15 @@ then the repairs::
 ``RSZ-0062`` refers to the 20 ps setup margin: the repair reached +17.4 ps on
 the global route's parasitics. The last line's hold is the global route's
 estimate, which the section above found a poor guide to the routed clock;
-on placement parasitics hold at SS is +6.1 ps. Hold at FF was not measured at
-this stage (one corner). ``report_check_types`` after the repair printed no
+on placement parasitics hold at SS is +6.1 ps. Hold at FF is not measured by
+this stage (one corner); a scratch session with both corners on
+``6_1_grt.odb`` and placement parasitics read::
+
+   6_1_grt, placement estimate, SS: setup WNS 4.7 ps TNS 0.0 ps hold WNS 6.1 ps TNS 0.0 ps
+   6_1_grt, placement estimate, FF: setup WNS 180.9 ps TNS 0.0 ps hold WNS -11.4 ps TNS -91.7 ps
+
+so the global route's repairs left a few FF hold misses for the repair
+rounds after routing. ``report_check_types`` after the repair printed no
 slew or capacitance violator.
 
 Detailed routing

@@ -173,9 +173,9 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   now has a buffer of its own beside it, not yet through routing. Nothing in
   the flow yet balances the tree on routed parasitics.
 - Global routing repairs at SS alone, since setup repair with both corners
-  loaded was too slow on this block, so hold at FF after its changes is not
-  measured before detailed routing; the repair rounds after routing judge
-  both corners. The same database read -12.2 ps of setup at SS with both
+  loaded was too slow on this block. Its changes left hold at FF at
+  -11.4 ps (TNS -0.09 ns, placement parasitics, read in a session of its
+  own), for the repair rounds after routing. The same database read -12.2 ps of setup at SS with both
   corners loaded and -4.2 ps with the slow corner alone; why was not looked
   into ([record](runs/tree_rework.rst)).
 - Legalization with the lane fence groups in place pushed the lane cells

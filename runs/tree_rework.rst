@@ -61,12 +61,12 @@ estimate.
 Two nets of the elbow show why. Their routed length, read from the database
 by ``odb``, against the half perimeter of their pins:
 
-=================================  ====  =========  ==========  ======================================
-net                                pins  HPWL (um)  wire (um)   layers (um)
-=================================  ====  =========  ==========  ======================================
-``clknet_2_2__leaf_core_clk_elbow``  12    113.9      241.5       M4 46, M5 128, M6 25, M7 40, 97 vias
-``clknet_leaf_25_core_clk_elbow``    22    45.5       143.7       M2 34, M3 64, M4 8, M5 6, M6 2, M7 30
-=================================  ====  =========  ==========  ======================================
+====================================  ====  =========  =========  ========================================
+net                                   pins  HPWL (um)  wire (um)  layers (um)
+====================================  ====  =========  =========  ========================================
+``clknet_2_2__leaf_core_clk_elbow``   12    113.9      241.5      M4 46, M5 128, M6 25, M7 40, 97 vias
+``clknet_leaf_25_core_clk_elbow``     22    45.5       143.7      M2 34, M3 64, M4 8, M5 6, M6 2, M7 30
+====================================  ====  =========  =========  ========================================
 
 The second carried the clock pin of ``u_payload_bank0_3``; 98 um of it is
 on M2 and M3, and its 21 register groups came 93.5 ps later than the

@@ -7,7 +7,7 @@ ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN
 ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) \
                 $(addprefix $(FLOW_DIR)/,eco.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \
                 layer_rc.tcl)
-ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS
+ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS ECO_ROUTE_ALL
 ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl route_fill.tcl)
 export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 

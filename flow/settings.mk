@@ -105,6 +105,10 @@ ECO_REPAIR_PASSES     := 2
 ECO_SETUP_MARGIN      := 10
 ECO_HOLD_MARGIN       := 8
 ECO_HOLD_BUFFER_PCT   := 20
+# 1: route every signal net again after the repair rounds (the first detailed routing of
+# this netlist took 3 h 7 min on 14 threads);
+# 0: keep the wires of the nets the rounds left alone and route only the others
+ECO_ROUTE_ALL         := 0
 # Steps of the functional round. "skew" (clock_skew.tcl) pads early core_clk register
 # groups to within ECO_SKEW_WINDOW ps of the mean, at most ECO_SKEW_LIMIT delay buffers a
 # group; it has run on placement parasitics only, not yet on a routed database, so it is

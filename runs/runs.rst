@@ -35,6 +35,9 @@ clock tree, bf1fdf2        clock tree   +0.5       0         5.0     n/a       n
 global route, bf1fdf2      global rte   +0.22      0         5.03    0         n/a    87,569 core  eco.rst
 clock tree, 8767a4b        clock tree   -12.2      -0.17     14.9    n/a       n/a    87,569 core  tree_rework.rst
 global route, 8767a4b      global rte   +17.4      0         6.1     0         n/a    87,569 core  tree_rework.rst
+placement, clean 4b389c8   placement    -46.8      -0.16     n/a     n/a       n/a    87,569 core  tree_rework.rst
+clock tree, clean 4b389c8  clock tree   -12.2      -0.17     14.9    n/a       n/a    87,569 core  tree_rework.rst
+global route, cl. 4b389c8  global rte   +17.4      0         6.1     0         n/a    87,569 core  tree_rework.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -48,3 +51,6 @@ The rows of 8767a4b start from the placement of 355eb56's row. Their tree
 stage repairs hold at SS and FF (FF +4.2 ps after the tree); the global
 route row gives hold at SS on placement parasitics, since the global route's
 own estimate of the clock (-72.2 ps) is a poor guide to the routed one.
+The rows "clean 4b389c8" are every stage from synthesis on a new machine
+(``make grt THREADS=14``).
+Their figures equal those of the rows of 355eb56 and 8767a4b to the last digit.

@@ -213,8 +213,30 @@ Detailed routing
 ----------------
 
 ``make route FLOW_BUILD=build/cts3 THREADS=14`` started on that database with
-nothing else on the machine. It had not ended when this record was written;
-its figures, the repair rounds and a sign-off run are still to come.
+nothing else on the machine. The machine was replaced before it ended, and
+its result was lost.
+
+Clean rebuild
+-------------
+
+On the new machine every stage from synthesis ran again from the files of
+4b389c8 (``make grt THREADS=14``, ``build/massif_tlrx``), in 1 hour 33
+minutes: synthesis 6 minutes (146,113 cells), floorplan and grid 2,
+placement 34, tree stage 27, global routing 23. Each figure equals that of
+the builds above to the last digit: placement ``worst slack max -46.77``,
+``tns max -161.79``; the same region means; setup -4.2 ps after the tree's
+repair; 6,532 and 6 hold buffers with the same slacks; at global routing
+2,140,719 um without overflow and the same repair figures::
+
+   after setup repair, default: setup WNS 17.4 ps TNS 0.0 ps hold WNS -72.2 ps TNS -1966.7 ps
+   after hold repair (placement estimate), default: setup WNS 4.2 ps TNS 0.0 ps hold WNS 6.1 ps TNS 0.0 ps
+
+So the flow repeats from its committed files at 14 threads, and
+``build/cts3`` (placement copied from another build, tree steps run by hand
+with make's commands) was the flow's own result. Detailed routing
+(``make route THREADS=14``) started on it about three and a half hours after
+global routing ended; the last such run took 3 hours 7 minutes, and this one
+had not ended when this record was written.
 
 Clock balance step for the repair rounds
 ----------------------------------------
@@ -236,3 +258,14 @@ counted from zero in each call; names are now checked against the database.)
 The padding costs hold where the padded registers capture (14.3 to 5.2 ps at
 SS here), which the hold repair after it has to answer. The step is not in
 ``ECO_FUNC_STEPS`` until it has run on a routed database.
+
+Routing of the repair rounds
+----------------------------
+
+``flow/eco_route.tcl`` now keeps the wires of the nets that the repair rounds
+left alone (``ECO_ROUTE_ALL := 0``) and routes only the nets that
+``eco.tcl`` stripped; ``ECO_ROUTE_ALL := 1`` gives the earlier behaviour,
+every signal net again from the guides. The earlier failure with old wires
+kept followed 13,380 repair buffers; with hold repaired at both corners in
+the tree stage the rounds should touch far fewer nets. Neither mode has run
+on a routed database.

@@ -34,8 +34,9 @@ the grid via clean-up and the synthesis naming fix are in the flow but not yet
 through a routed database ([record](runs/eco.rst)). Since then the tree stage
 repairs hold at SS and FF with the kit's hold cells, each `core_clk` SRAM
 clock pin has a buffer of its own, and global routing buffers the output
-ports and keeps margins on slew and setup; a build with these changes has
-reached global routing and is not yet routed in detail
+ports and keeps margins on slew and setup; a clean build with these changes
+(every stage from synthesis at 4b389c8) has reached global routing with the
+same figures as the earlier build, and is not yet routed in detail
 ([record](runs/tree_rework.rst)).
 
 ## Targets and results
@@ -153,8 +154,11 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   nets carried routed parasitics, changed ones none. Routing the result with the old
   wires in place grew to 3,021,124 violations in the router's first
   iteration and was stopped, so no repaired database exists yet
-  ([record](runs/eco.rst)). The stage now routes every net again from the
-  guides, which takes about 3 hours on 14 threads; that has not run.
+  ([record](runs/eco.rst)). Since the tree stage now repairs hold at SS and
+  FF, the repair rounds are expected to change far fewer nets, so the stage's
+  routing keeps the wires of unchanged nets and routes only the others
+  (`ECO_ROUTE_ALL := 0`); `ECO_ROUTE_ALL := 1` routes every net again from
+  the guides. Neither mode has run.
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
   as two wide words before). The routed database predates this change, and

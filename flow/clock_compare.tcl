@@ -41,8 +41,8 @@ switch $::env(ESTIMATE) {
     estimate_parasitics -placement
   }
   global_route {
-    set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-    set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+    source $::env(FLOW_DIR)/route_layers.tcl
+    route_layers
     set_macro_extension 2
     global_route -congestion_iterations 50
     estimate_parasitics -global_routing

@@ -1,8 +1,8 @@
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+source $::env(FLOW_DIR)/route_layers.tcl
+route_layers
 
 # The tree step can leave a clock-gate clone without its clock. Such a clone takes the
 # clock net of the gate it was cloned from, and global routing adds the connection.

@@ -9,8 +9,8 @@ source $::env(FLOW_DIR)/clock_skew.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/timing.tcl
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+source $::env(FLOW_DIR)/route_layers.tcl
+route_layers
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -23,9 +23,9 @@ PLACE_SETTINGS     := SLOW_LIBS DONT_USE_CELLS PLACE_DENSITY PLACE_TIMING MIN_LA
                       SYNC_FIRST_STAGE SCAN_BAND ASYNC_INPUTS
 CHECK_SETTINGS     := UTILIZATION UTILIZATION_BAND MACRO_HALO MAX_LAYER SLVT_MAX_PCT SYNC_FIRST_STAGE
 GRT_SETTINGS       := SLOW_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER CLOCK_LAYER ROUTE_ADJUSTMENT \
-                      ROUTE_REPAIR ROUTE_REPAIR_TNS ROUTE_REPAIR_PASSES HOLD_MARGIN HOLD_CELLS ROUTE_SLEW_MARGIN \
+                      ROUTE_LAYER_ADJUSTMENTS ROUTE_REPAIR ROUTE_REPAIR_TNS ROUTE_REPAIR_PASSES HOLD_MARGIN HOLD_CELLS ROUTE_SLEW_MARGIN \
                       ROUTE_SETUP_MARGIN HOLD_BUFFER_PCT
-DRT_SETTINGS       := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT FILL_CELLS ROUTE_CLOCK_NDR
+DRT_SETTINGS       := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS FILL_CELLS ROUTE_CLOCK_NDR
 GDS_SETTINGS       := TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_ALLOW_EMPTY
 export FLOW_DIR PLATFORM_DIR DESIGN_TOP RTL_FILES $(sort $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) \
        $(PLACE_SETTINGS) $(CHECK_SETTINGS) $(GRT_SETTINGS) $(DRT_SETTINGS) $(GDS_SETTINGS))
@@ -56,8 +56,8 @@ PDN_INPUTS       := $(FLOW_BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl
 PLACE_INPUTS     := $(FLOW_BUILD)/3_pdn.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) $(addprefix $(FLOW_DIR)/,place.tcl \
                     fences.py stitch.py plan.py timing.tcl layer_rc.tcl check_sdc.tcl)
 
-GRT_INPUTS       := $(FLOW_BUILD)/5_cts.odb $(sort $(FUNC_SDC)) $(addprefix $(FLOW_DIR)/,global_route.tcl cts_lib.tcl timing.tcl layer_rc.tcl)
-DRT_INPUTS       := $(FLOW_BUILD)/6_1_grt.odb $(addprefix $(FLOW_DIR)/,detail_route.tcl route_fill.tcl timing.tcl)
+GRT_INPUTS       := $(FLOW_BUILD)/5_cts.odb $(sort $(FUNC_SDC)) $(addprefix $(FLOW_DIR)/,global_route.tcl route_layers.tcl cts_lib.tcl timing.tcl layer_rc.tcl)
+DRT_INPUTS       := $(FLOW_BUILD)/6_1_grt.odb $(addprefix $(FLOW_DIR)/,detail_route.tcl route_layers.tcl route_fill.tcl timing.tcl)
 GDS_INPUTS       := $(FLOW_BUILD)/6_5_eco_route.odb $(addprefix $(FLOW_DIR)/,final.tcl rename_cells.tcl timing.tcl)
 
 $(STAMPS)/synth: FORCE

@@ -20,8 +20,8 @@ repair_design
 legalize
 check_placement -verbose
 
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+source $::env(FLOW_DIR)/route_layers.tcl
+route_layers
 set_macro_extension 2
 
 global_route -congestion_iterations 50 -verbose \

@@ -57,6 +57,8 @@ ASYNC_INPUTS          := *_rst_n
 
 # routing
 ROUTE_ADJUSTMENT      := 0.25
+# single layers' shares after ROUTE_ADJUSTMENT, as layer and share pairs (flow/route_layers.tcl)
+ROUTE_LAYER_ADJUSTMENTS :=
 ROUTE_REPAIR          := 1
 # 1 keeps the tree stage's double width and spacing on the clock root nets in detailed
 # routing, 0 routes them at the default rule. The routing of the later flow ran with 0, to

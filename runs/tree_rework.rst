@@ -235,8 +235,31 @@ So the flow repeats from its committed files at 14 threads, and
 ``build/cts3`` (placement copied from another build, tree steps run by hand
 with make's commands) was the flow's own result. Detailed routing
 (``make route THREADS=14``) started on it about three and a half hours after
-global routing ended; the last such run took 3 hours 7 minutes, and this one
-had not ended when this record was written.
+global routing ended, too late to end within the session, and was stopped
+after about 25 minutes, in its first iteration at 47.2 GB (1.8 GB in swap).
+
+Layer use at global routing
+---------------------------
+
+The global route of this build (``6_1_grt.log``) leaves the upper layers
+nearly idle while M2 and M3 carry most of the demand::
+
+   M2             1377660        727280           52.79%             0 /  0 /  0
+   M3             1878720       1081481           57.56%             0 /  0 /  0
+   M4             1450597        503021           34.68%             0 /  0 /  0
+   M5             1452792        410705           28.27%             0 /  0 /  0
+   M6              982646        228757           23.28%             0 /  0 /  0
+   M7              985027        112232           11.39%             0 /  0 /  0
+
+and the first iteration of the frozen RTL's detailed routing (record:
+freeze_signoff.rst) spent most of its 90,075 violations on M2 (end-of-line
+keep-outs, shorts, spacing), with 2.5 of its 3.1 hours in the first three
+iterations. ``ROUTE_LAYER_ADJUSTMENTS`` (``flow/route_layers.tcl``) sets
+single layers' shares after the flat ``ROUTE_ADJUSTMENT``, so that global
+routing moves demand off M2 and M3. A trial with ``M2 0.5 M3 0.4`` on this
+build's tree (``make grt FLOW_BUILD=build/layers``) was started at the end of
+the session; the setting stays empty until a global route and a detailed
+route with it have been read.
 
 Clock balance step for the repair rounds
 ----------------------------------------

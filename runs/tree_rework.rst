@@ -257,9 +257,30 @@ keep-outs, shorts, spacing), with 2.5 of its 3.1 hours in the first three
 iterations. ``ROUTE_LAYER_ADJUSTMENTS`` (``flow/route_layers.tcl``) sets
 single layers' shares after the flat ``ROUTE_ADJUSTMENT``, so that global
 routing moves demand off M2 and M3. A trial with ``M2 0.5 M3 0.4`` on this
-build's tree (``make grt FLOW_BUILD=build/layers``) was started at the end of
-the session; the setting stays empty until a global route and a detailed
-route with it have been read.
+build's tree (``make grt FLOW_BUILD=build/layers THREADS=14
+"ROUTE_LAYER_ADJUSTMENTS=M2 0.5 M3 0.4"``, ``build/layers/logs/6_1_grt.log``)
+ended without overflow and moved a quarter of M2's demand up::
+
+   M2              913299        537807           58.89%             0 /  0 /  0
+   M3             1438477        929271           64.60%             0 /  0 /  0
+   M4             1450597        647556           44.64%             0 /  0 /  0
+   M5             1452792        576253           39.67%             0 /  0 /  0
+   M6              982646        296063           30.13%             0 /  0 /  0
+   M7              985027        184968           18.78%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2225770 um
+   [INFO GRT-0303] Global routing runtime = 00:10:26
+   global route, default: setup WNS -456.9 ps TNS -185466.9 ps hold WNS -59.8 ps TNS -1135.4 ps
+   [INFO RSZ-0038] Inserted 1627 buffers in 841 nets.
+   after setup repair, default: setup WNS -18.6 ps TNS -90.0 ps hold WNS -59.8 ps TNS -1133.0 ps
+   after hold repair (placement estimate), default: setup WNS -33.6 ps TNS -190.3 ps hold WNS 6.1 ps TNS 0.0 ps
+
+Against the default (M2 727,280 and M3 1,081,481 of demand, 2,140,719 um,
+5 minutes, -180.2 ps before repair, 1,114 slew buffers, +17.4 ps after), M2
+carries 26% less and M3 14% less, for 4% more wire, twice the global
+routing time, 513 more slew buffers and a setup result 36 ps worse on the
+global route's parasitics. Whether the lighter M2 shortens detailed routing
+enough to pay for that was not measured (no detailed route of it ran). The
+setting stays empty.
 
 Clock balance step for the repair rounds
 ----------------------------------------

@@ -7,7 +7,7 @@ ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN
 ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) \
                 $(addprefix $(FLOW_DIR)/,eco.tcl route_layers.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \
                 layer_rc.tcl)
-ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS ECO_ROUTE_ALL
+ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS ECO_ROUTE_ALL ECO_ROUTE_HALO
 ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl route_fill.tcl)
 export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 
@@ -26,5 +26,16 @@ $(FLOW_BUILD)/6_4_eco_shift.odb: $(OBJECTS)/6_3_eco_func.odb
 	INPUT=$< OUTPUT=$@ SPEF=$(OBJECTS)/6_4_eco_shift.spef FAST_CORNER=1 \
 	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="setup hold" $(OPENROAD) -log $(LOGS)/6_4_eco_shift.log $(FLOW_DIR)/eco.tcl
 
+# Up to three tries: when the router stops with DRT-1231 (a pin without an access point, seen
+# on nets that an ECO did not touch), its error lines go to ECO_ROUTE_RETRY, and the next try
+# routes those nets again too. Any other failure ends the stage.
+ECO_ROUTE_RETRY := $(OBJECTS)/6_5_eco_route_retry.txt
 $(FLOW_BUILD)/6_5_eco_route.odb: $(STAMPS)/eco_route
-	INPUT=$(FLOW_BUILD)/6_4_eco_shift.odb OUTPUT=$@ $(OPENROAD) -log $(LOGS)/6_5_eco_route.log $(FLOW_DIR)/eco_route.tcl
+	rm -f $(ECO_ROUTE_RETRY)
+	for try in 1 2 3; do \
+	  INPUT=$(FLOW_BUILD)/6_4_eco_shift.odb OUTPUT=$@ ECO_ROUTE_RETRY=$(ECO_ROUTE_RETRY) \
+	    $(OPENROAD) -log $(LOGS)/6_5_eco_route_$$try.log $(FLOW_DIR)/eco_route.tcl && exit 0; \
+	  grep -q 'DRT-1231' $(LOGS)/6_5_eco_route_$$try.log || exit 1; \
+	  grep 'DRT-1231' $(LOGS)/6_5_eco_route_$$try.log >> $(ECO_ROUTE_RETRY); \
+	done; \
+	exit 1

@@ -42,6 +42,14 @@ proc report_round {when} {
 }
 report_round before
 
+# A cell's footprint: its master without the threshold tag. The kit's L, R and SL twins
+# differ only in their implant layer (the LEFs have the same size, pins and obstructions
+# otherwise), so a threshold swap leaves every wire valid.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
+  return $name
+}
+
 # every cell and the pins of every net, to find what the repair touched
 set before {}
 foreach inst [$block getInsts] {
@@ -71,6 +79,11 @@ foreach step $::env(ECO_STEPS) {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
         -max_passes $::env(ECO_REPAIR_PASSES)
     }
+    vt {
+      # threshold swaps only, so no cell moves and no wire changes (the last gasp would size)
+      repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin $::env(ECO_SETUP_MARGIN) \
+        -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_REPAIR_PASSES)
+    }
     hold {
       repair_hold $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
         -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
@@ -80,11 +93,13 @@ foreach step $::env(ECO_STEPS) {
   report_round "after $step"
 }
 
-# Only new and resized cells may move, so every other cell is locked while they are legalized.
+# Only new and resized cells may move, so every other cell (threshold swaps too) is locked
+# while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -108,7 +123,8 @@ foreach net [$block getNets] {
     foreach term [$net getITerms] {
       set inst [$term getInst]
       set record [dict get $before [$inst getName]]
-      if {[lindex $record 1] ne [$inst getLocation] || [lindex $record 0] ne [[$inst getMaster] getName]} {
+      if {[lindex $record 1] ne [$inst getLocation]
+          || [footprint [lindex $record 0]] ne [footprint [[$inst getMaster] getName]]} {
         set changed 1
         break
       }
@@ -121,15 +137,19 @@ foreach net [$block getNets] {
 }
 set added 0
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {![dict exists $before $name]} {
     incr added
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  } elseif {[footprint [lindex [dict get $before $name] 0]] ne [footprint $master]} {
     incr resized
+  } elseif {[lindex [dict get $before $name] 0] ne $master} {
+    incr swapped
   }
 }
-utl::report "eco: $added cells added, $resized resized, $rerouted nets to reroute"
+utl::report "eco: $added cells added, $resized resized, $swapped threshold swaps, $rerouted nets to reroute"
 global_route -end_incremental -allow_congestion
 write_db $::env(OUTPUT)
 report_round "after legalization (placement estimates on the changed nets)"

@@ -13,12 +13,59 @@ proc destroy_wire {net} {
   return 0
 }
 
-# ECO_ROUTE_ALL=1 routes every signal wire again from the guides. With ECO_ROUTE_ALL=0 the
-# router keeps the wires of every net that the repair rounds left alone (eco.tcl removed the
-# wires of the nets whose pins changed or moved) and routes the rest. The earlier attempt to
-# keep old wires came after 13,380 repair buffers: the router's track assignment then took
-# every guide (904,573 vertical wires), and its first iteration stood at 3,021,124
-# violations at 20% (38 GB on 12 threads) when it was stopped.
+# An earlier try of this stage that the router stopped with DRT-1231 (a pin without an
+# access point) left its error lines in ECO_ROUTE_RETRY (eco.mk); the nets of the pins they
+# name lose their wires too and keep their guides. A line that names no net stops the stage.
+if {[file exists $::env(ECO_ROUTE_RETRY)]} {
+  set file [open $::env(ECO_ROUTE_RETRY)]
+  set named 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    set nets {}
+    foreach token [regexp -all -inline {[^\s(),]+} $line] {
+      set net [$block findNet $token]
+      if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $token - inst_name term_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+          set net [[$inst findITerm $term_name] getNet]
+        }
+      }
+      if {$net ne "NULL" && $net ne ""} {
+        lappend nets $net
+      }
+    }
+    if {![llength $nets]} {
+      error "eco route: no net found in the router's message: $line"
+    }
+    foreach net $nets {
+      incr named [destroy_wire $net]
+    }
+  }
+  close $file
+  utl::report "eco route: $named more nets lose their wires after DRT-1231"
+}
+
+# ECO_ROUTE_ALL=1 routes every signal wire again from the guides (the first detailed
+# routing of this netlist took 3 h 7 min on 14 threads).
+#
+# ECO_ROUTE_ALL=0 routes the nets that the repair rounds changed (eco.tcl removed their
+# wires) and their neighbours, and keeps every other net's wires. The router re-routes from
+# scratch each net that has guides, whether or not it has wires, and holds a net without
+# guides as it is. So a routed net keeps its guides, and is routed again, only where one of
+# them touches a 1 um square within ECO_ROUTE_HALO um of a pin of a net without wires; the
+# others lose their guides and keep their wires. Probes on a routed test block of 14,349
+# cells (48 chained copies of the kit's gcd example, 2 threads, tests/cases/eco_probe), with
+# 85 cells resized and legalized, which left 897 nets without wires:
+# - every routed net keeping its guides (gcd alone, ten cells resized): track assignment
+#   took every guide and all 340 routed nets changed length;
+# - no routed net keeping its guides: the router stopped improving at 8 violations;
+# - this rule with a halo of 0: 12,932 of 14,500 routed nets routed again, clean in 15 min
+#   against 29 min for the block's first detailed routing.
+# The earlier attempt to keep every guide and wire came after 13,380 repair buffers: track
+# assignment then took every guide (904,573 vertical wires) and the first iteration stood
+# at 3,021,124 violations at 20% (38 GB on 12 threads) when it was stopped.
 if {$::env(ECO_ROUTE_ALL)} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -26,12 +73,64 @@ if {$::env(ECO_ROUTE_ALL)} {
   }
   utl::report "eco route: wires of $destroyed nets removed"
 } else {
+  # a grid of 1 um squares, marked around every pin of a net without wires
+  set dbu [$block getDbUnitsPerMicron]
+  set step $dbu
+  set halo [expr {int($::env(ECO_ROUTE_HALO) * $dbu)}]
+  set hot [dict create]
   set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
-      incr unrouted
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    incr unrouted
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      for {set x [expr {([$box xMin] - $halo) / $step}]} {$x <= ([$box xMax] + $halo) / $step} {incr x} {
+        for {set y [expr {([$box yMin] - $halo) / $step}]} {$y <= ([$box yMax] + $halo) / $step} {incr y} {
+          dict set hot $x,$y 1
+        }
+      }
     }
   }
-  utl::report "eco route: $unrouted signal nets without wires, the rest keep theirs"
+  set near 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set close 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $step}]} {!$close && $x <= [$box xMax] / $step} {incr x} {
+        for {set y [expr {[$box yMin] / $step}]} {$y <= [$box yMax] / $step} {incr y} {
+          if {[dict exists $hot $x,$y]} {
+            set close 1
+            break
+          }
+        }
+      }
+      if {$close} {
+        break
+      }
+    }
+    if {$close} {
+      incr near
+    } else {
+      $net clearGuides
+      incr kept
+    }
+  }
+  utl::report "eco route: $unrouted signal nets without wires, [dict size $hot] squares of 1 um near their pins,\
+    $near routed nets with guides there routed again, $kept keep their wires"
 }
-route_and_fill 6_5_eco_route
+if {!$::env(ECO_ROUTE_ALL) && $unrouted == 0} {
+  # threshold swaps alone leave no net to route: the rows are filled again only
+  utl::report "eco route: no net to route"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(OUTPUT)
+} else {
+  route_and_fill 6_5_eco_route
+}

@@ -109,8 +109,10 @@ ECO_HOLD_MARGIN       := 8
 ECO_HOLD_BUFFER_PCT   := 20
 # 1: route every signal net again after the repair rounds (the first detailed routing of
 # this netlist took 3 h 7 min on 14 threads);
-# 0: keep the wires of the nets the rounds left alone and route only the others
+# 0: route the nets the rounds changed and the routed nets within ECO_ROUTE_HALO um of them,
+# and keep the wires of all others (eco_route.tcl says why)
 ECO_ROUTE_ALL         := 0
+ECO_ROUTE_HALO        := 0
 # Steps of the functional round. "skew" (clock_skew.tcl) pads early core_clk register
 # groups to within ECO_SKEW_WINDOW ps of the mean, at most ECO_SKEW_LIMIT delay buffers a
 # group; it has run on placement parasitics only, not yet on a routed database, so it is

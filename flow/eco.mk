@@ -1,8 +1,8 @@
-# Repair rounds on the routed database: one in the functional mode (electrical limits,
-# setup, hold), one in the shift mode (setup, hold), each judged at SS and FF; then one
+# Repair rounds on the routed database: one in the functional mode (ECO_FUNC_STEPS), one in
+# the shift mode (ECO_SHIFT_STEPS), each judged at SS and FF; then one
 # detailed routing of the nets they touched. The final stage reads the result.
 ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ECO_REPAIR_TNS \
-                ECO_REPAIR_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PCT HOLD_CELLS ECO_FUNC_STEPS \
+                ECO_REPAIR_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PCT HOLD_CELLS ECO_FUNC_STEPS ECO_SHIFT_STEPS \
                 ECO_SKEW_WINDOW ECO_SKEW_LIMIT DELAY_BUFFER DELAY_BUFFER_PS
 ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) \
                 $(addprefix $(FLOW_DIR)/,eco.tcl route_layers.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \
@@ -24,7 +24,7 @@ $(OBJECTS)/6_3_eco_func.odb: $(STAMPS)/eco
 	  SDC_FILES="$(FUNC_SDC)" ECO_STEPS="$(ECO_FUNC_STEPS)" $(OPENROAD) -log $(LOGS)/6_3_eco_func.log $(FLOW_DIR)/eco.tcl
 $(FLOW_BUILD)/6_4_eco_shift.odb: $(OBJECTS)/6_3_eco_func.odb
 	INPUT=$< OUTPUT=$@ SPEF=$(OBJECTS)/6_4_eco_shift.spef FAST_CORNER=1 \
-	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="setup hold" $(OPENROAD) -log $(LOGS)/6_4_eco_shift.log $(FLOW_DIR)/eco.tcl
+	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="$(ECO_SHIFT_STEPS)" $(OPENROAD) -log $(LOGS)/6_4_eco_shift.log $(FLOW_DIR)/eco.tcl
 
 # Up to three tries: when the router stops with DRT-1231 (a pin without an access point, seen
 # on nets that an ECO did not touch), its error lines go to ECO_ROUTE_RETRY, and the next try

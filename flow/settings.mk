@@ -116,8 +116,11 @@ ECO_ROUTE_HALO        := 0
 # Steps of the functional round. "skew" (clock_skew.tcl) pads early core_clk register
 # groups to within ECO_SKEW_WINDOW ps of the mean, at most ECO_SKEW_LIMIT delay buffers a
 # group; it has run on placement parasitics only, not yet on a routed database, so it is
-# left out here.
-ECO_FUNC_STEPS        := design setup hold
+# left out here. "vt" (threshold swaps only, no wire changes) stands where "setup" (which
+# also sizes, buffers and clones cells) stood, since every changed net must be routed again
+# (runs/eco_route_probe.rst); the design and hold steps add cells.
+ECO_FUNC_STEPS        := design vt hold
+ECO_SHIFT_STEPS       := vt hold
 ECO_SKEW_WINDOW       := 30
 ECO_SKEW_LIMIT        := 4
 # The kit's hold buffers, barred everywhere else by *xp*, for hold repair only: at FF a BUFx2

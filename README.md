@@ -98,7 +98,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
 | `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
-| `make eco` | repair on the routed database in each mode at SS and FF, grid via clean-up, routing again from the guides |
+| `make eco` | repair on the routed database in each mode at SS and FF (electrical limits, setup by threshold swaps only, hold), grid via clean-up, routing of the changed nets and their neighbours |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
 | `make gray-report` | delay and bit skew of the eight Gray buses at SS, TT and FF |
@@ -154,11 +154,17 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   nets carried routed parasitics, changed ones none. Routing the result with the old
   wires in place grew to 3,021,124 violations in the router's first
   iteration and was stopped, so no repaired database exists yet
-  ([record](runs/eco.rst)). Since the tree stage now repairs hold at SS and
-  FF, the repair rounds are expected to change far fewer nets, so the stage's
-  routing keeps the wires of unchanged nets and routes only the others
-  (`ECO_ROUTE_ALL := 0`); `ECO_ROUTE_ALL := 1` routes every net again from
-  the guides. Neither mode has run.
+  ([record](runs/eco.rst)). Probes on a 14,349-cell test block showed why:
+  the router routes every net that has guides from scratch, and cannot move
+  a net without them. The stage's routing (`ECO_ROUTE_ALL := 0`) therefore
+  keeps the guides of the changed nets and of routed nets with a guide on a
+  1 um square holding one of their pins, and takes the others' guides so
+  that their wires stay; on the test block that routed a repair clean in 15
+  minutes against 29 for its first routing. Setup is now repaired by
+  threshold swaps only (`vt`), which on the test block swapped 5,521 cells and changed no footprint,
+  since the kit's L, R and SL twins differ only in their implant layer; a
+  repair of swaps alone skips the router
+  ([record](runs/eco_route_probe.rst)). None of this has run on this block.
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
   as two wide words before). The routed database predates this change, and

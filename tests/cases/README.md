@@ -1,6 +1,6 @@
 # Testbench cases
 
-Every folder here is made by the case generator of the reference model:
+Every folder here but `eco_probe` is made by the case generator of the reference model:
 
     python3 tests/model/cases.py [NAME ...]
 
@@ -44,3 +44,7 @@ The `drift` case runs long enough for the lane clocks to gain two words on
 keep flowing at the skew limit with no Nak and no TLP lost. It cannot show the
 margin of the lane buffers. A design that wrote every SKP word into its lane
 buffer would fill it only after about 170 us at 300 ppm, far beyond the run.
+
+Two entries are not bench cases: `unmatched.sdc`, the bad constraint file on
+which the flow's SDC check must fail (`make check-sdc-fault`), and
+`eco_probe`, the scripts of the repair-routing probes (its own README).

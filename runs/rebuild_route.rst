@@ -62,3 +62,31 @@ while the kernel paged (70% of one core, 35 to 40 MB/s in from swap).
 
    [INFO DRT-0199]   Number of violations = 23676.
    [INFO DRT-0267] cpu time = 10:35:26, elapsed time = 00:55:22, memory = 38928.07 (MB), peak = 46791.96 (MB)
+
+The router ended clean after 2 hours 51 minutes (3 h 7 min for the frozen
+RTL on the earlier machine), with no antenna violation, and the rows took
+892,763 fillers:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          91,028      38.8
+1          23,676      55.4
+2          20,247      41.7
+3          1,061       24.6
+4          44          4.4
+5 to 7     14, 13, 13  3.0
+8          0           2.9
+=========  ==========  =======
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1795349 um.
+   Total number of vias = 2235448.
+   [INFO DRT-0267] cpu time = 33:04:14, elapsed time = 02:51:11, memory = 39635.23 (MB), peak = 46791.96 (MB)
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO DPL-0001] Placed 892763 filler instances.
+
+As for the frozen RTL, the first three iterations took most of the time
+(2 h 16 min of 2 h 51 min).

@@ -39,6 +39,7 @@ placement, clean 4b389c8   placement    -46.8      -0.16     n/a     n/a       n
 clock tree, clean 4b389c8  clock tree   -12.2      -0.17     14.9    n/a       n/a    87,569 core  tree_rework.rst
 global route, cl. 4b389c8  global rte   +17.4      0         6.1     0         n/a    87,569 core  tree_rework.rst
 global route, new 472d3a6  global rte   +17.4      0         6.1     0         n/a    87,569 core  rebuild_route.rst
+route, new 472d3a6         routed       n/a        n/a       n/a     0         0      87,569 core  rebuild_route.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -57,4 +58,5 @@ The rows "clean 4b389c8" are every stage from synthesis on a new machine
 Their figures equal those of the rows of 355eb56 and 8767a4b to the last digit.
 The row "new 472d3a6" is the same flow from synthesis on the next new machine
 (``make route THREADS=14``); its placement and tree figures are those of the
-rows above too, and its detailed routing had not ended when the record was written.
+rows above too. Its routed row counts the router's violations (none); its timing
+is read in the repair stage, not in the routing stage.

@@ -38,9 +38,9 @@ ports and keeps margins on slew and setup; a clean build with these changes
 (every stage from synthesis at 4b389c8) has reached global routing with the
 same figures as the earlier build ([record](runs/tree_rework.rst)). On the
 next new machine the same flow repeated those figures and went into detailed
-routing (91,028 violations after the first iteration, 23,676 after the
-second), which had not ended when this was written
-([record](runs/rebuild_route.rst)). The repair stage now repairs setup by
+routing, which ended clean after 2 h 51 min on 14 threads (1,795,349 um,
+892,763 fillers; [record](runs/rebuild_route.rst)); the repair stage was
+started on it. The repair stage now repairs setup by
 threshold swaps only, which change no wire, and routes only the changed nets
 and their neighbours ([record](runs/eco_route_probe.rst)).
 

@@ -90,3 +90,26 @@ iteration  violations  minutes
 
 As for the frozen RTL, the first three iterations took most of the time
 (2 h 16 min of 2 h 51 min).
+
+Timing of the routed database
+-----------------------------
+
+``make final`` then started the repair stage (``ECO_FUNC_STEPS = design vt
+hold``, 14 threads). Its functional round extracts the routed database with
+the kit's rules and the platform's cut resistances, reads the result for SS
+and FF in one session, and reports before any change
+(``6_3_eco_func.log``):
+
+.. code-block:: text
+
+   before, SS: setup WNS -44.2 ps TNS -5222.2 ps hold WNS -80.2 ps TNS -2037.1 ps
+   before, FF: setup WNS 161.3 ps TNS 0.0 ps hold WNS -81.5 ps TNS -31825.6 ps
+
+Against the routed frozen RTL read the same way (record: eco.rst: SS setup
+-78.1 ps, TNS -11.77 ns; SS hold -24.3 ps; FF hold -78.5 ps, TNS -52.75 ns),
+setup at SS is 34 ps better and FF hold TNS is smaller, but the worst hold is
+as bad at FF and worse at SS, although the tree stage closed hold at SS and
+FF on placement parasitics (+14.9 and +4.2 ps). So the routed clock still
+differs from the estimate the tree and its hold repair were balanced on
+(record: tree_rework.rst), and the repair stage's hold step will add cells
+that must be routed. The repair rounds had not ended when this was written.

@@ -112,4 +112,25 @@ as bad at FF and worse at SS, although the tree stage closed hold at SS and
 FF on placement parasitics (+14.9 and +4.2 ps). So the routed clock still
 differs from the estimate the tree and its hold repair were balanced on
 (record: tree_rework.rst), and the repair stage's hold step will add cells
-that must be routed. The repair rounds had not ended when this was written.
+that must be routed.
+
+The round's electrical step (``repair_design`` on routed parasitics) changed
+no figure, and the threshold-swap step swapped 251 cells and changed no
+footprint:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 251 instances: 0 up, 0 up match, 0 down, 251 VT
+   after vt, SS: setup WNS -38.2 ps TNS -742.3 ps hold WNS -80.2 ps TNS -2037.1 ps
+   after vt, FF: setup WNS 161.3 ps TNS 0.0 ps hold WNS -81.5 ps TNS -31825.7 ps
+
+Setup TNS at SS fell from -5.22 ns to -0.74 ns with no wire changed; the
+worst path gained 6 ps. The hold step, the shift round and the repair
+routing had not ended when this was written, and the session's end stops
+them.
+
+``make clock-report`` on the routed database with the round's SPEF failed:
+``eco.tcl`` renames cells after their nets before it extracts, so the SPEF
+names instances (``core_clk_leaf103_cell`` and the rest) that the routed
+database does not have (STA-1648). No clock figures of this build after
+routing were obtained.

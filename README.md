@@ -39,8 +39,12 @@ ports and keeps margins on slew and setup; a clean build with these changes
 same figures as the earlier build ([record](runs/tree_rework.rst)). On the
 next new machine the same flow repeated those figures and went into detailed
 routing, which ended clean after 2 h 51 min on 14 threads (1,795,349 um,
-892,763 fillers; [record](runs/rebuild_route.rst)); the repair stage was
-started on it. The repair stage now repairs setup by
+892,763 fillers; [record](runs/rebuild_route.rst)). Extracted, before any
+repair, it read setup -44.2 ps at SS and hold -80.2 ps at SS and -81.5 ps at
+FF, so the routed clock still differs from the estimate that the tree's hold
+repair used; the repair stage's threshold swaps took setup TNS at SS from
+-5.22 ns to -0.74 ns (WNS -38.2 ps) with no wire changed, and the rest of the
+stage had not ended. The repair stage now repairs setup by
 threshold swaps only, which change no wire, and routes only the changed nets
 and their neighbours ([record](runs/eco_route_probe.rst)).
 

@@ -42,6 +42,11 @@ proc report_round {when} {
 }
 report_round before
 
+source $::env(FLOW_DIR)/hold_classes.tcl
+foreach corner {SS FF} {
+  report_hold_classes $corner
+}
+
 # A cell's footprint: its master without the threshold tag. The kit's L, R and SL twins
 # differ only in their implant layer (the LEFs have the same size, pins and obstructions
 # otherwise), so a threshold swap leaves every wire valid.

@@ -1,0 +1,194 @@
+Routed repair of the current flow
+=================================
+
+The machine was new again, so the flow was run from synthesis with the
+committed files (stage files of 472d3a6; the repair stage of 18dca22, which
+adds the hold report by endpoint kind). A script outside the repository ran
+``make place``, ``make cts`` and ``make grt`` (14, 14 and 7 threads), then
+``make route THREADS=14`` and ``make final THREADS=14`` with ``-o`` on the
+finished stages, and then the sign-off's timing, clock, electrical and DRC
+checks on the final database.
+
+Stages to detailed routing
+--------------------------
+
+Stage times from the log files' dates: synthesis 5 min, floorplan and grid
+2, placement 34, tree 25, global routing 19 (7 threads, beside the trial
+below). Every figure equals that of the earlier builds (records:
+tree_rework.rst, rebuild_route.rst) to the last digit: placement ``worst
+slack max -46.77``; tree hold +14.9 ps at SS and +4.2 ps at FF after
+legalization with 6,532 hold buffers; global routing 2,140,719 um, setup
++17.4 ps on its own parasitics and hold +6.1 ps at SS on placement
+parasitics.
+
+A global routing with ``ROUTE_LAYER_ADJUSTMENTS = "M2 0.5 M3 0.4"`` ran beside
+it on the same tree database (``build/layers``, 7 threads) and repeated the
+earlier trial's figures (record: tree_rework.rst): 2,225,770 um, no
+overflow, setup -456.9 ps before repair and -18.6 ps after, against -180.2
+and +17.4 ps for the default. Its detailed routing was not run: two detailed
+routings do not fit in 48 GB, and the default's routing leads to the repair
+stage, whose figures this record needed more.
+
+Detailed routing
+----------------
+
+``detail_route.tcl`` on 14 threads, alone, with 48 GB of swap (not part of
+the repository). The router repeated the earlier routing exactly (91,028,
+23,676, 20,247 and 1,061 violations in the first four iterations, clean at
+the end, 1,795,349 um, 2,235,448 vias, 892,763 fillers, peak 46.8 GB), in
+1 h 22 min against 2 h 51 min on the previous machine:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 04:11:15, elapsed time = 00:20:07, memory = 43168.79 (MB), peak = 46791.30 (MB)
+   [INFO DRT-0267] cpu time = 04:55:16, elapsed time = 00:26:04, memory = 36793.83 (MB), peak = 46791.30 (MB)
+   [INFO DRT-0267] cpu time = 15:53:18, elapsed time = 01:21:51, memory = 36597.81 (MB), peak = 46791.30 (MB)
+
+(the first and second iterations, then the whole routing). Up to 20 GB of
+swap was in use during the second iteration.
+
+Hold misses after routing
+-------------------------
+
+The functional repair round (``6_3_eco_func.log``) read the routed database
+as before (setup -44.2 ps at SS, hold -80.2 ps at SS and -81.5 ps at FF) and
+now sorts the hold misses by the kind of pin they end on
+(``flow/hold_classes.tcl``):
+
+.. code-block:: text
+
+   hold misses at SS: 81 endpoints
+     scan      56 endpoints, worst -80.2 ps at u_pool_manager/g_block_queue[1].u_block_queue/entry_data[165]$_DFF_P_/SI
+     data      25 endpoints, worst -36.2 ps at u_unpacker/up_event_class[7]$_DFF_P_/D
+   hold misses at FF: 1864 endpoints
+     scan     687 endpoints, worst -81.5 ps at u_pool_manager/g_block_queue[1].u_block_queue/entry_data[667]$_DFF_P_/SI
+     data     847 endpoints, worst -70.0 ps at u_unpacker/up_event_class[7]$_DFF_P_/D
+     sram     146 endpoints, worst -57.5 ps at u_pool_manager/u_payload_bank0_0/u_macro/wdata_in[0]
+     port     183 endpoints, worst -18.0 ps at m_axis_tuser[180]
+     gate       1 endpoints, worst -1.1 ps at u_unpacker/u_output_gate/u_cell_clone19/ENA
+
+Both worst paths end in the first block queue's registers and are late on
+the capture clock, not short on data. At SS the launch is ``scan_in[8]``
+(input delay counted from the mean register arrival, 310 ps) and the capture
+clock reaches the register at 421.8 ps; the stage into
+``clkbuf_leaf_28_core_clk_elbow`` alone takes 127.4 ps. At FF the launch is
+a header-queue register clocked at 206.0 ps and the capture register is
+clocked at 318.9 ps, with 113.8 ps in the stage into
+``clkbuf_leaf_29_core_clk_elbow``; the data path is one scan link (33.3 ps).
+Both stages hang on ``clknet_2_3__leaf_core_clk_elbow``.
+
+Clock estimate against extraction, net by net
+---------------------------------------------
+
+``flow/clock_compare.tcl`` now renames cells as the repair stage does
+(``RENAME_CELLS=1``), so that it reads the repair round's SPEF of the routed
+database, and writes each ``core_clk`` net's wire stage (the arrival at each
+sink minus the arrival at its driver) under the placement estimate and under
+extraction (``NETS_OUTPUT``). On ``6_2_route.odb`` with
+``objects/6_3_eco_func.spef`` at SS (3 min on 2 threads, beside the repair
+round), ``python3 flow/clock_compare.py`` gave:
+
+.. code-block:: text
+
+   pins 23241
+   extracted minus estimate, ps: min -22.8 5% -19.6 mean 2.5 95% 52.6 max 115.9
+   estimate: min 271.7 max 333.8 skew 62.1
+   extracted: min 261.7 max 422.1 skew 160.4
+   region elbow: pins 6507 mean estimate 306.9 extracted 330.8, range estimate 46.4 extracted 139.7
+   region inner: pins 4627 mean estimate 308.3 extracted 315.5, range estimate 54.3 extracted 87.5
+   region outer: pins 2400 mean estimate 320.4 extracted 320.3, range estimate 26.1 extracted 31.3
+   region upper: pins 9707 mean estimate 290.5 extracted 277.0, range estimate 38.8 extracted 47.0
+
+Over the 3,316 nets the longest stage grew by 0.4 ps at the median and 2.2 ps
+at the 95th percentile, so the estimate holds for almost every net; a few
+nets carry the skew (longest stage, estimated against extracted, ps):
+
+===================================================================  =====  =========  =========
+net                                                                  sinks  estimate   extracted
+===================================================================  =====  =========  =========
+``clknet_2_3__leaf_core_clk_elbow``                                  16     11.9       72.2
+``u_pool_manager/g_block_queue[0].u_block_queue/g_entry[2].entry_clk_clone14``  16     3.3        59.5
+``clknet_2_2__leaf_core_clk_elbow``                                  24     20.5       69.6
+``u_pool_manager/g_block_queue[0].u_block_queue/g_entry[2].entry_clk_clone11``  8      1.9        34.4
+``clknet_2_1__leaf_core_clk_elbow``                                  11     28.0       53.4
+``clknet_leaf_18_core_clk_inner``                                    21     6.5        24.9
+===================================================================  =====  =========  =========
+
+Their routes, read from ``6_2_route.odb`` with a short ``odb`` script run by
+hand (not kept in the repository):
+
+- ``clknet_2_3__leaf_core_clk_elbow``: 199.9 um (M4 67.4, M5 115.3, M6 13.2,
+  M2 and M3 4.0) and 105 vias (45 of them V4) for 16 sinks over about 40 by
+  50 um, six of them SRAM clock buffers; the SPEF's resistors sum to
+  5,281 ohm, about what the platform's per-layer and per-cut figures give for
+  that route (3.8 kohm of wire, 1.6 kohm of cuts).
+- ``clknet_2_2__leaf_core_clk_elbow``: 227.6 um (M4 72.9, M5 139.5) and 133
+  vias for 24 sinks.
+- ``g_entry[2].entry_clk_clone14``, a clock gate's leaf net: 138.7 um, of
+  which 98.8 um on M3 and 33.7 um on M2, with 65 V2 cuts, for 16 registers in
+  two groups 17 um apart. Leaf nets are not held to ``CLOCK_MIN_LAYER``: in
+  OpenROAD's source (``GlobalRouter::getNetLayerRange`` and the resizer's
+  placement estimate, read in the public repository, not traced in this
+  build) the clock layers and the clock wire figures apply only to nets that
+  ``isNonLeafClock`` accepts, so a leaf net is estimated with the signal wire
+  figures and routed from M2 up.
+
+So the routed skew comes from a handful of long level-2 nets of the elbow
+region, routed among the SRAMs with many layer changes, and from clock-gate
+leaf nets whose registers lie apart. Why the estimate of the level-2 nets is
+so much lower than a route of plausible length was not found; the number of
+cuts (about half a via per micron) is one part of it. The tree stage has not
+been changed for this yet.
+
+Repair rounds
+-------------
+
+The functional round (``ECO_FUNC_STEPS = design vt hold``, SS and FF on the
+extracted routed database) repeated the previous session's first two steps
+(record: rebuild_route.rst; 6 slew buffers, 251 threshold swaps, setup
+-38.2 ps at SS, TNS -0.74 ns) and then repaired hold with a margin of 8 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5828 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5333 hold buffers.
+   after hold, SS: setup WNS -38.2 ps TNS -993.0 ps hold WNS 23.8 ps TNS 0.0 ps
+   after hold, FF: setup WNS 161.3 ps TNS 0.0 ps hold WNS -21.1 ps TNS -31.4 ps
+   eco: 6316 cells added, 0 resized, 251 threshold swaps, 6118 nets to reroute
+
+The repair left -21.1 ps at FF on the ``scan_in[8]`` path above
+(``RSZ-0064``, not all hold checks within margin), and cost 0.25 ns of setup
+TNS at SS. The whole round took 15 minutes, extraction included (the
+routing log's date to the round's; the shift round took 7 more).
+
+The shift round (``ECO_SHIFT_STEPS = vt hold``) extracted the result again,
+with the 6,118 stripped nets unrouted:
+
+.. code-block:: text
+
+   before, SS: setup WNS 109.9 ps TNS 0.0 ps hold WNS 23.6 ps TNS 0.0 ps
+   before, FF: setup WNS 346.9 ps TNS 0.0 ps hold WNS -25.4 ps TNS -93.7 ps
+   hold misses at FF: 9 endpoints
+     gate       2 endpoints, worst -25.4 ps at u_pool_manager/u_order/g_class[1].u_head_gate/u_cell_clone4/ENA
+     sram       2 endpoints, worst -14.1 ps at u_flit_checker/u_flit_buffer3/u_macro/wdata_in[42]
+     data       4 endpoints, worst -10.3 ps at u_pool_manager/speculative[46]$_SDFFE_PP0P_/D
+     scan       1 endpoints, worst -5.8 ps at u_pool_manager/append_write_length[2]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 42 hold buffers.
+   after hold, SS: setup WNS 109.9 ps TNS 0.0 ps hold WNS 26.6 ps TNS 0.0 ps
+   after hold, FF: setup WNS 346.9 ps TNS 0.0 ps hold WNS 8.0 ps TNS 0.0 ps
+
+Repair routing
+--------------
+
+``eco_route.tcl`` removed nine M7 to M8 grid via arrays that leave a strap
+(the same nine as on the frozen RTL's database) and, with
+``ECO_ROUTE_HALO = 0``, chose the nets to route:
+
+.. code-block:: text
+
+   grid vias: 13332 vias on V5, V6, V7, V8 checked, 9 removed
+   eco route: 13442 signal nets without wires, 17504 squares of 1 um near their pins, 99591 routed nets with guides there routed again, 48711 keep their wires
+
+So the 5,375 hold buffers, spread over the block, touch squares that hold
+pins of two thirds of the routed nets, and the router takes 113,033 of
+161,744 nets again.

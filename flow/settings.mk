@@ -108,10 +108,12 @@ ECO_SETUP_MARGIN      := 10
 ECO_HOLD_MARGIN       := 8
 ECO_HOLD_BUFFER_PCT   := 20
 # 1: route every signal net again after the repair rounds (the first detailed routing of
-# this netlist took 3 h 7 min on 14 threads);
+# this netlist took 1 h 22 min on 14 threads, runs/routed_repair.rst);
 # 0: route the nets the rounds changed and the routed nets within ECO_ROUTE_HALO um of them,
-# and keep the wires of all others (eco_route.tcl says why)
-ECO_ROUTE_ALL         := 0
+# and keep the wires of all others (eco_route.tcl says why). On this block, after 5,375
+# hold buffers, 0 took 113,033 of 161,744 nets again and its first iteration stood at
+# 3,597,699 violations at 40% (15 min), so it was stopped; 1 is the setting.
+ECO_ROUTE_ALL         := 1
 ECO_ROUTE_HALO        := 0
 # Steps of the functional round. "skew" (clock_skew.tcl) pads early core_clk register
 # groups to within ECO_SKEW_WINDOW ps of the mean, at most ECO_SKEW_LIMIT delay buffers a

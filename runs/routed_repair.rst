@@ -192,3 +192,25 @@ Repair routing
 So the 5,375 hold buffers, spread over the block, touch squares that hold
 pins of two thirds of the routed nets, and the router takes 113,033 of
 161,744 nets again.
+
+The router's first iteration did not converge with this choice. Pin access
+took 3.6 minutes; then (``6_5_eco_route_1.log``, the make output):
+
+.. code-block:: text
+
+   Completing 10% with 0 violations.
+       elapsed time = 00:03:03, memory = 44971.81 (MB).
+   Completing 20% with 3106954 violations.
+       elapsed time = 00:10:22, memory = 38940.67 (MB).
+   Completing 40% with 3597699 violations.
+       elapsed time = 00:14:57, memory = 42477.01 (MB).
+   Completing 50% with 5474536 violations.
+       elapsed time = 00:22:23, memory = 33743.56 (MB).
+
+with up to 30 GB in swap, so it was stopped after 28 minutes. This is the
+same order as the earlier attempt that kept every old wire (3,021,124
+violations, record: eco.rst), although the probe block routed clean under
+the same rule (record: eco_route_probe.rst); the markers were not read, so
+the cause is not known. ``ECO_ROUTE_ALL := 1`` (route every signal net again
+from its guides) is now the setting, and the repair routing was started
+again from ``6_4_eco_shift.odb`` with it.

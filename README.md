@@ -29,24 +29,25 @@ comparison (one naming of the core registers' counters), slew, one
 capacitance limit and 455 output ports without a buffer, timing at SS and FF
 by up to -78 ps (setup at SS, hold at FF), and the clocks (port register skew
 62.4 ps against 50 ps, clock pin slew at TT 127.9 ps against 60 ps). Each
-stands in `signoff/pending` and below. The repair stage for slew and timing,
-the grid via clean-up and the synthesis naming fix are in the flow but not yet
-through a routed database ([record](runs/eco.rst)). Since then the tree stage
-repairs hold at SS and FF with the kit's hold cells, each `core_clk` SRAM
-clock pin has a buffer of its own, and global routing buffers the output
-ports and keeps margins on slew and setup; a clean build with these changes
-(every stage from synthesis at 4b389c8) has reached global routing with the
-same figures as the earlier build ([record](runs/tree_rework.rst)). On the
-next new machine the same flow repeated those figures and went into detailed
-routing, which ended clean after 2 h 51 min on 14 threads (1,795,349 um,
-892,763 fillers; [record](runs/rebuild_route.rst)). Extracted, before any
-repair, it read setup -44.2 ps at SS and hold -80.2 ps at SS and -81.5 ps at
-FF, so the routed clock still differs from the estimate that the tree's hold
-repair used; the repair stage's threshold swaps took setup TNS at SS from
--5.22 ns to -0.74 ns (WNS -38.2 ps) with no wire changed, and the rest of the
-stage had not ended. The repair stage now repairs setup by
-threshold swaps only, which change no wire, and routes only the changed nets
-and their neighbours ([record](runs/eco_route_probe.rst)).
+stands in `signoff/pending` and below.
+
+The flow has changed since: synthesis names the counters as the RTL does,
+the tree stage repairs hold at SS and FF with the kit's hold cells, each
+`core_clk` SRAM clock pin has a buffer of its own, global routing buffers the
+output ports and keeps margins on slew and setup, and a repair stage after
+detailed routing swaps thresholds for setup, repairs hold at SS and FF in
+both modes, removes the grid vias that made the slivers, and routes the
+result ([records](runs/tree_rework.rst), [repair](runs/routed_repair.rst)).
+Its latest build (every stage from synthesis, stage files of 472d3a6) routed
+clean in 1 h 22 min on 14 threads. Extracted, it read setup -44.2 ps at SS
+and hold -80.2 ps at SS and -81.5 ps at FF; the hold misses lie in the
+capture clock of a few long elbow clock nets and clock-gate leaf nets, whose
+extracted wire stage is up to 60 ps longer than the placement estimate that
+the tree was balanced on. The repair rounds then read setup -38.2 ps at SS
+(TNS -0.99 ns) and hold -21.1 ps at FF in `func` and +8.0 ps in `shift`,
+with 5,375 hold buffers and 251 threshold swaps, before the repair routing;
+that routing and a sign-off run of the result had not ended at this
+writing.
 
 ## Targets and results
 

@@ -156,25 +156,20 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   1.5 times that, so it passes; the limits thus misstate the plan. A pending
   row cannot carry this, since the sign-off removes rows under which nothing
   fails (`signoff run --only size` said so on such a row).
-- The repair stage after detailed routing (`make eco`) has run its two
-  repair rounds on the clean build: setup at SS went from -78.1 ps to -9.2 ps,
-  and hold at FF from -78.5 ps to -45.7 ps after 13,380 buffers in the
-  functional round and to +8.0 ps in shift mode after 430 HB cells in the
-  shift round (functional FF hold after both rounds was not read). Unchanged
-  nets carried routed parasitics, changed ones none. Routing the result with the old
-  wires in place grew to 3,021,124 violations in the router's first
-  iteration and was stopped, so no repaired database exists yet
-  ([record](runs/eco.rst)). Probes on a 14,349-cell test block showed why:
-  the router routes every net that has guides from scratch, and cannot move
-  a net without them. The stage's routing (`ECO_ROUTE_ALL := 0`) therefore
-  keeps the guides of the changed nets and of routed nets with a guide on a
-  1 um square holding one of their pins, and takes the others' guides so
-  that their wires stay; on the test block that routed a repair clean in 15
-  minutes against 29 for its first routing. Setup is now repaired by
-  threshold swaps only (`vt`), which on the test block swapped 5,521 cells and changed no footprint,
-  since the kit's L, R and SL twins differ only in their implant layer; a
-  repair of swaps alone skips the router
-  ([record](runs/eco_route_probe.rst)). None of this has run on this block.
+- The repair stage after detailed routing (`make eco`) first ran on the
+  routed frozen RTL: setup at SS went from -78.1 ps to -9.2 ps and hold at FF
+  from -78.5 ps to -45.7 ps (13,380 buffers, HB cells barred), but routing the
+  result with the old wires kept grew to 3,021,124 violations and was stopped
+  ([record](runs/eco.rst)). On the latest build, the rounds (threshold swaps
+  for setup, hold with the HB cells at SS and FF) added 5,375 hold buffers;
+  the neighbour rule for their routing (`ECO_ROUTE_ALL := 0`, which routes
+  the changed nets and the routed nets with a guide on a 1 um square holding
+  one of their pins, and keeps the others' wires; clean in 15 minutes on a
+  14,349-cell probe block, [record](runs/eco_route_probe.rst)) took 113,033 of
+  161,744 nets again and reached 5,474,536 violations at half of the
+  router's first iteration, so it was stopped. The cause was not found. The
+  stage now routes every signal net again (`ECO_ROUTE_ALL := 1`)
+  ([record](runs/routed_repair.rst)).
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
   as two wide words before). The routed database predates this change, and
@@ -182,16 +177,16 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   reached global routing at +0.22 ps setup and +5.03 ps hold without
   overflow, and has not been routed in detail ([record](runs/eco.rst)).
 - On routed parasitics `core_clk` misses its insertion and skew caps at SS
-  (382.9 ps and 124.0 ps). Against the placement estimate that the tree
-  stage balances on, the routed clock came 16.5 ps later on average in the
-  elbow region and 9.2 ps earlier in the upper one, and up to 93.5 ps later
-  on single leaf nets among the SRAMs, whose routed wire ran to twice their
-  half perimeter or down on M2 and M3 ([record](runs/tree_rework.rst)). The
-  global route's estimate is no better guide (5% of the pins 140 ps or more
-  too late). The SRAM clock pins sat at the far end of leaf nets (71 ps of
-  wire and 180 ps of slew at `u_payload_bank0_2`); each `core_clk` SRAM pin
-  now has a buffer of its own beside it, not yet through routing. Nothing in
-  the flow yet balances the tree on routed parasitics.
+  (frozen RTL: 382.9 ps and 124.0 ps). On the latest build, extracted at SS,
+  the register clock pins spread from 261.7 to 422.1 ps (160.4 ps) against
+  62.1 ps in the placement estimate that the tree stage balances on. The
+  estimate holds for almost every clock net (the longest wire stage grew by
+  0.4 ps at the median of 3,316 nets), but a few long level-2 nets of the
+  elbow region, routed among the SRAMs with about half a via per micron, and
+  clock-gate leaf nets routed on M2 and M3 (OpenROAD holds only non-leaf
+  clock nets to the clock layers) came up to 60 ps slower
+  ([record](runs/routed_repair.rst)). The tree stage has not been changed for
+  this yet; nothing in the flow balances the tree on routed parasitics.
 - Global routing repairs at SS alone, since setup repair with both corners
   loaded was too slow on this block. Its changes left hold at FF at
   -11.4 ps (TNS -0.09 ns, placement parasitics, read in a session of its

@@ -203,7 +203,8 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   pool manager's queues ([record](runs/frozen_route.rst)).
 - Detailed routing of the full block peaks at 44 to 49 GB on 6 to 14
   threads, so it must run with nothing else on the machine and with swap. On
-  14 threads it ended clean after 3 hours 7 minutes. Why it needs about twice the memory and 1.5 times the
+  14 threads it ended clean after 3 hours 7 minutes on one machine and, with
+  the same result, 1 hour 22 minutes on another ([record](runs/routed_repair.rst)). Why it needs about twice the memory and 1.5 times the
   processor time of the first pass's netlist was not found; the clock root
   rule is not the cause, since a run without it (`ROUTE_CLOCK_NDR := 0`, now
   the setting) grew at the same pace.

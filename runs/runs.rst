@@ -40,6 +40,9 @@ clock tree, clean 4b389c8  clock tree   -12.2      -0.17     14.9    n/a       n
 global route, cl. 4b389c8  global rte   +17.4      0         6.1     0         n/a    87,569 core  tree_rework.rst
 global route, new 472d3a6  global rte   +17.4      0         6.1     0         n/a    87,569 core  rebuild_route.rst
 route, new 472d3a6         routed       n/a        n/a       n/a     0         0      87,569 core  rebuild_route.rst
+route, third 472d3a6       routed       -44.2      -5.22     -80.2   0         0      87,569 core  routed_repair.rst
+repair func, 18dca22       repair       -38.2      -0.99     23.8    n/a       n/a    87,569 core  routed_repair.rst
+repair shift, 18dca22      repair       +109.9     0         26.6    n/a       n/a    87,569 core  routed_repair.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -60,3 +63,9 @@ The row "new 472d3a6" is the same flow from synthesis on the next new machine
 (``make route THREADS=14``); its placement and tree figures are those of the
 rows above too. Its routed row counts the router's violations (none); its timing
 is read in the repair stage, not in the routing stage.
+The row "third 472d3a6" is the same flow again from synthesis on a third
+machine, with the same figures; its timing is the repair stage's reading
+before any change (extracted, SS; hold at FF -81.5 ps). The repair rows give
+the rounds' figures after their changes, with placement estimates on the
+changed nets and before the repair routing; the shift row is in mode
+``shift``. Hold at FF after them: -21.1 ps in ``func``, +8.0 ps in ``shift``.

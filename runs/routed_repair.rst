@@ -214,3 +214,63 @@ the same rule (record: eco_route_probe.rst); the markers were not read, so
 the cause is not known. ``ECO_ROUTE_ALL := 1`` (route every signal net again
 from its guides) is now the setting, and the repair routing was started
 again from ``6_4_eco_shift.odb`` with it.
+
+With every signal net routed again (``6_5_eco_route_1.log`` of the second
+start; 148,302 nets lost their wires), the router ended clean after
+1 h 24 min 36 s, much as the first routing did:
+
+=========  ==========  =======
+iteration  violations  minutes
+=========  ==========  =======
+0          93,092      20.8
+1          23,765      27.9
+2          21,356      20.0
+3          1,180       11.5
+4          66          2.2
+5, 6       8, 8        0.7
+7          0           1.4
+=========  ==========  =======
+
+.. code-block:: text
+
+   Total wire length = 1800579 um.
+   Total number of vias = 2269011.
+   [INFO DRT-0267] cpu time = 16:27:52, elapsed time = 01:24:36, memory = 38667.30 (MB), peak = 46815.29 (MB)
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO DPL-0001] Placed 870985 filler instances.
+
+The final stage wrote ``6_final.odb`` and the GDS at 06:27 (its own
+one-corner report, on the router's extraction without the cut resistances,
+read ``worst slack max 57.86`` and ``worst slack min -32.14``; the figures
+below use the sign-off's parasitics instead).
+
+Timing of the final database
+----------------------------
+
+The sign-off's timing, clock, electrical and DRC checks ran on the final
+database (``signoff run -j 14 signoff/massif_tlrx.toml -D flow=massif_tlrx
+--only lock,parasitics,slack,clocks,electrical,drc --out
+build/signoff/timing``). Read by hand in a session of its own with the
+run's ``parasitics/SS.spef`` (``flow/timing.tcl``, mode ``func``, SS), the
+final database gives setup -104.2 ps (TNS -4.45 ns) and hold +18.3 ps at SS.
+The worst setup path (``refill_row[5]`` into ``g_class[0].second_value[20]``
+in ``u_pool_manager/u_order``) runs through two of the repair round's hold
+cells, one of which, ``hold30746`` (HB4xp67), drives nine loads and takes
+240.1 ps with a slew of 251.6 ps:
+
+.. code-block:: text
+
+     1    0.6   31.6  105.6  944.9 v u_pool_manager/u_order/hold30745/Y (HB4xp67_ASAP7_75t_R)
+     1    2.0   27.0   43.4  988.3 v u_pool_manager/u_order/_11776_/Y (OR4x1_ASAP7_75t_SL)
+     1   10.1   57.0   63.4 1051.7 v u_pool_manager/u_order/_11805_/Y (OR4x2_ASAP7_75t_SL)
+     9   14.4  251.6  240.1 1291.8 v u_pool_manager/u_order/hold30746/Y (HB4xp67_ASAP7_75t_R)
+                             -104.2   slack (VIOLATED)
+
+The repair round judged these cells on nets without parasitics: the round
+logs ``EST-0027`` (no estimated parasitics, wire load models used) for every
+net it creates, so a hold cell's new output net counts no wire, and the
+setup margin of 10 ps did not cover the routed load. The register clock
+arrivals moved little in the second routing (against the first routing's
+extraction, pin by pin: median +6.0 ps, 5% +1.0 ps, 95% +8.7 ps, most
++11.9 ps, least -1.9 ps; ``clock_compare.tcl`` on both databases), so the
+change in setup comes from the data paths and the repair cells.

@@ -274,3 +274,48 @@ arrivals moved little in the second routing (against the first routing's
 extraction, pin by pin: median +6.0 ps, 5% +1.0 ps, 95% +8.7 ps, most
 +11.9 ps, least -1.9 ps; ``clock_compare.tcl`` on both databases), so the
 change in setup comes from the data paths and the repair cells.
+
+The sign-off's checks (its own lines, trimmed to the item):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  drc          3 of 4 items passed, 816 s
+           fail pending/rule/V7.AUX.1: nothing fails under the pending row massif_tlrx:drc:rule/V7.AUX.1: remove the row
+   FAIL  electrical   11 of 15 items passed, 2448 s
+           fail pending/capacitance/*: nothing fails under the pending row massif_tlrx:electrical:capacitance/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row massif_tlrx:electrical:port_buffers: remove the row
+           fail slew/func/SS: 14 pins over; worst u_pool_manager/u_header_queue/entry_data[950]$_DFF_P_/SI 0.366 ns (at most 0.32), hold30084/Y 0.3615 ns (at most 0.32)
+           fail slew/shift/SS: 14 pins over; (the same)
+   FAIL  parasitics   0 of 3 items passed, 2463 s
+           fail SS: 2 of 161352 loaded nets have no or partial parasitics (unrouted or open?): net30008, net30009
+   FAIL  slack        45 of 49 items passed, 2465 s
+           fail pending/removal/*: nothing fails under the pending row massif_tlrx:slack:removal/*: remove the row
+           fail setup/func/SS: -0.10422 ns (at least 0), u_pool_manager/u_order/refill_row[5]$_DFF_P_/QN to u_pool_manager/u_order/g_class[0].second_value[20]$_DFF_P_/D; 260 of 54827 endpoints miss, by 4.416 ns in all
+           fail hold/func/FF: -0.009648 ns (at least 0), scan_in[5] to u_unpacker/u_checkpoint/entry_carry[310]$_DFF_P_/SI; 9 of 54749 endpoints miss, by 0.02132 ns in all
+           fail hold/shift/FF: (the same, 9 of 54748)
+
+So against the routed frozen RTL: the deck's grid-via slivers are gone, the
+output ports have their buffers, the capacitance miss and the removal miss at
+FF are gone, slew misses fell from 357 pins to 14 (all at SS, at repair hold
+cells), and hold at FF went from -78.5 ps (4,976 endpoints) to -9.6 ps (9
+endpoints). Setup at SS is worse (-104.2 ps against -78.1 ps, but 260
+endpoints against 615 and TNS -4.42 ns against -11.53 ns). The worst
+setup, hold and slew misses all involve the repair stage's hold cells.
+Worst slack per mode and corner, read from the run's ``setup.rpt`` and
+``hold.rpt``:
+
+======  ======  ==========  =========
+mode    corner  setup (ps)  hold (ps)
+======  ======  ==========  =========
+func    SS      -104.2      +18.3
+func    FF      +199.9      -9.6
+shift   SS      +49.2       +18.3
+shift   FF      +314.8      -9.6
+======  ======  ==========  =========
+
+Two nets, ``net30008`` and ``net30009``, have no wire: each joins a repair
+hold cell (``hold30034``, ``hold30035``, HB4xp67) to the scan input of the
+flop beside it (0.4 and 0.7 um apart), and the repair routing left them
+unrouted while it reported no violation. Why was not found; the sign-off's
+routing check, which would judge the opens, was not part of this run.

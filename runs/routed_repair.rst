@@ -316,6 +316,7 @@ shift   FF      +314.8      -9.6
 
 Two nets, ``net30008`` and ``net30009``, have no wire: each joins a repair
 hold cell (``hold30034``, ``hold30035``, HB4xp67) to the scan input of the
-flop beside it (0.4 and 0.7 um apart), and the repair routing left them
+flop beside it (the cells' origins lie within 1 um of each other, one row
+apart), and the repair routing left them
 unrouted while it reported no violation. Why was not found; the sign-off's
 routing check, which would judge the opens, was not part of this run.

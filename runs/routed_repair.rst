@@ -320,3 +320,33 @@ flop beside it (the cells' origins lie within 1 um of each other, one row
 apart), and the repair routing left them
 unrouted while it reported no violation. Why was not found; the sign-off's
 routing check, which would judge the opens, was not part of this run.
+
+Clock and Gray-bus reports of the final database
+------------------------------------------------
+
+``make clock-report`` and ``make gray-report`` on ``6_final.odb`` with the
+run's SPEFs (``CLOCK_SPEF_*`` and ``GRAY_SPEF_*`` set to
+``build/signoff/timing/parasitics/CORNER.spef``), run beside the sign-off's
+clock check:
+
+.. code-block:: text
+
+   corner clock      sinks     min    mean     max   skew
+   SS     apb_clk       91    78.4    81.4    85.4    7.0
+   SS     core_clk   23221   263.8   309.1   433.9  170.1
+   SS     rx0_clk      466    98.9   109.5   130.9   32.1
+   SS     rx1_clk      466   101.2   113.2   135.5   34.3
+   SS     rx2_clk      466    99.3   112.7   143.5   44.2
+   SS     rx3_clk      466   102.9   117.0   131.9   29.0
+   TT     core_clk   23221   201.4   245.6   368.1  166.7
+   FF     core_clk   23221   168.5   212.9   337.2  168.7
+   SLVT 30.1% of the cells
+   FAIL core_clk at SS: insertion 433.9 ps, over 350 ps
+   FAIL core_clk at SS: skew 170.1 ps, over 80 ps
+
+The lane clocks stay under their 150 ps cap (143.5 ps at most) and the SLVT
+share under 35%; ``core_clk`` misses both caps by more than the frozen RTL
+did (382.9 ps, 124.0 ps), for the reasons of the section on the clock
+estimate above. The Gray pointer buses pass at every corner (limits 600 ps
+and 150 ps): worst delay 281.4 ps and bit skew 96.6 ps at SS, 194.1 and
+66.8 ps at TT, 143.7 and 49.0 ps at FF (``reports/gray_CORNER.rpt``).

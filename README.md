@@ -11,8 +11,9 @@ which sits in the notch of the block's L-shaped outline.
 
 ![routed layout](doc/routed.png)
 
-The picture shows the signal wiring of the frozen RTL's routed database
-(`make picture ROUTING=1` on the run of [this record](runs/freeze_signoff.rst)), one colour for
+The picture shows the signal wiring of the latest build's final database
+(`make picture ROUTING=1 PICTURE_DB=build/massif_tlrx/6_final.odb PICTURE_PNG=doc/routed.png`
+on the build of [this record](runs/routed_repair.rst)), one colour for
 each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 
@@ -37,17 +38,22 @@ the tree stage repairs hold at SS and FF with the kit's hold cells, each
 output ports and keeps margins on slew and setup, and a repair stage after
 detailed routing swaps thresholds for setup, repairs hold at SS and FF in
 both modes, removes the grid vias that made the slivers, and routes the
-result ([records](runs/tree_rework.rst), [repair](runs/routed_repair.rst)).
-Its latest build (every stage from synthesis, stage files of 472d3a6) routed
-clean in 1 h 22 min on 14 threads. Extracted, it read setup -44.2 ps at SS
-and hold -80.2 ps at SS and -81.5 ps at FF; the hold misses lie in the
-capture clock of a few long elbow clock nets and clock-gate leaf nets, whose
-extracted wire stage is up to 60 ps longer than the placement estimate that
-the tree was balanced on. The repair rounds then read setup -38.2 ps at SS
-(TNS -0.99 ns) and hold -21.1 ps at FF in `func` and +8.0 ps in `shift`,
-with 5,375 hold buffers and 251 threshold swaps, before the repair routing;
-that routing and a sign-off run of the result had not ended at this
-writing.
+result again ([records](runs/tree_rework.rst), [repair](runs/routed_repair.rst)).
+Its latest build (every stage from synthesis) routed clean in 1 h 22 min on
+14 threads, and the repair stage's routing of every net in 1 h 25 min. The
+sign-off's drc, electrical, parasitics and slack checks on that final
+database (`signoff run --only`, the other checks not yet run) find no DRC
+sliver, no capacitance, output-port or removal miss, 14 slew pins at SS
+(357 before), hold at FF -9.6 ps at 9 endpoints (-78.5 ps at 4,976 before),
+setup at SS -104.2 ps at 260 endpoints (TNS -4.42 ns; -78.1 ps at 615,
+-11.53 ns before), and two hold-cell nets that the repair routing left
+without a wire. The worst setup, hold and slew misses involve the repair
+stage's hold cells, which its rounds judge on new nets without wire
+parasitics. `core_clk` reads 263.8 to 433.9 ps with 170.1 ps of skew at SS
+(caps 350 and 80 ps): a few long elbow clock nets and clock-gate leaf nets
+are up to 60 ps slower routed than the placement estimate that the tree is
+balanced on. Lane clocks, the SLVT share (30.1%) and the Gray buses (281.4 ps,
+96.6 ps at SS) pass.
 
 ## Targets and results
 

@@ -81,6 +81,12 @@ balanced on. Lane clocks, the SLVT share (30.1%) and the Gray buses (281.4 ps,
 | static IR drop at SS | 3% per rail | 2.17% VDD, 1.93% VSS at 212 mW on the clean build (first pass: 17.7%, 16.6%) | `signoff run --only ir,power,routing` on the clean build, [record](runs/eco.rst) |
 | DRC | no class beyond a stock block's | router 0 violations; deck: 28 V7.AUX.1 slivers at the grid's M7 to M8 vias (193 of 961 windows) | same run |
 | LVS | pass | pass | same run |
+| setup at SS, repaired database | WNS 0 | func -104.2 ps (260 endpoints, TNS -4.42 ns); shift +49.2 ps | `signoff run --only lock,parasitics,slack,clocks,electrical,drc` on the build of [this record](runs/routed_repair.rst) |
+| hold at SS and FF, repaired database | 0 | SS +18.3 ps, FF -9.6 ps (9 endpoints) in both modes | same run |
+| slew, capacitance, port buffers, repaired database | none over | 14 slew pins at SS (worst 0.366 ns against 0.32); capacitance and port buffers pass | same run |
+| DRC, repaired database | no class beyond a stock block's | deck: no V7.AUX.1 sliver, drc's items pass (193 of 961 windows) | same run |
+| clock insertion and skew at SS, repaired database | 350 ps and 80 ps core_clk, 150 ps lanes | core_clk 433.9 ps max, 170.1 ps skew (missed); lanes at most 143.5 ps, skew at most 44.2 ps; SLVT 30.1% | `make clock-report` with that run's SPEFs, same record |
+| Gray buses, repaired database | 600 ps, 150 ps | 281.4 ps, 96.6 ps at SS | `make gray-report` with that run's SPEFs, same record |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks fails; rtl, drc, slack and electrical are open | `signoff run --record` on the clean build, [record](runs/freeze_signoff.rst) |
 

@@ -12,7 +12,7 @@ ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,e
 export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/6_5_eco_route.odb
+eco: $(FLOW_BUILD)/6_6_opens.odb
 
 $(STAMPS)/eco: FORCE | $(FLOW_BUILD)/6_2_route.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(ECO_SETTINGS),"$(name)=$($(name))") -- $(ECO_INPUTS)
@@ -39,3 +39,11 @@ $(FLOW_BUILD)/6_5_eco_route.odb: $(STAMPS)/eco_route
 	  grep 'DRT-1231' $(LOGS)/6_5_eco_route_$$try.log >> $(ECO_ROUTE_RETRY); \
 	done; \
 	exit 1
+
+# signal nets that the repair routing left without a wire (route_opens.py says why)
+OPENS_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER
+OPENS_INPUTS   := $(FLOW_BUILD)/6_5_eco_route.odb $(FLOW_DIR)/route_opens.py
+$(STAMPS)/opens: FORCE | $(FLOW_BUILD)/6_5_eco_route.odb
+	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(OPENS_SETTINGS),"$(name)=$($(name))") -- $(OPENS_INPUTS)
+$(FLOW_BUILD)/6_6_opens.odb: $(STAMPS)/opens
+	INPUT=$(FLOW_BUILD)/6_5_eco_route.odb OUTPUT=$@ THREADS=$(THREADS) $(OPENROAD_PY) $(FLOW_DIR)/route_opens.py > $(LOGS)/6_6_opens.log 2>&1

@@ -45,5 +45,13 @@ OPENS_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER
 OPENS_INPUTS   := $(FLOW_BUILD)/6_5_eco_route.odb $(FLOW_DIR)/route_opens.py
 $(STAMPS)/opens: FORCE | $(FLOW_BUILD)/6_5_eco_route.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(OPENS_SETTINGS),"$(name)=$($(name))") -- $(OPENS_INPUTS)
+OPENS_RETRY := $(OBJECTS)/6_6_opens_retry.txt
 $(FLOW_BUILD)/6_6_opens.odb: $(STAMPS)/opens
-	INPUT=$(FLOW_BUILD)/6_5_eco_route.odb OUTPUT=$@ THREADS=$(THREADS) $(OPENROAD_PY) $(FLOW_DIR)/route_opens.py > $(LOGS)/6_6_opens.log 2>&1
+	rm -f $(OPENS_RETRY)
+	for try in 1 2 3; do \
+	  INPUT=$(FLOW_BUILD)/6_5_eco_route.odb OUTPUT=$@ THREADS=$(THREADS) OPENS_RETRY=$(OPENS_RETRY) \
+	    $(OPENROAD_PY) $(FLOW_DIR)/route_opens.py > $(LOGS)/6_6_opens_$$try.log 2>&1 && exit 0; \
+	  grep -q 'DRT-1231' $(LOGS)/6_6_opens_$$try.log || exit 1; \
+	  grep 'DRT-1231' $(LOGS)/6_6_opens_$$try.log >> $(OPENS_RETRY); \
+	done; \
+	exit 1

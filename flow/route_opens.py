@@ -4,7 +4,12 @@
 # without a word (runs/routed_repair.rst). Here each such net gets guides over its pins on
 # M1 to M3, every routed net loses its guides so that the router keeps its wires, and the
 # router runs once. A net still without a wire afterwards stops the stage.
+#
+# The router can stop with DRT-1231 (a pin without an access point) on a net that nothing
+# touched, as the repair routing's first try on the frozen RTL did. eco.mk then gives the
+# error lines in OPENS_RETRY, and the next try takes the wires of those pins' nets too.
 import os
+import re
 
 import odb
 from openroad import Design, Tech
@@ -20,6 +25,23 @@ margin = block.getDbUnitsPerMicron()  # one micron round the pins
 def pin_count(net):
     return len(net.getITerms()) + len(net.getBTerms())
 
+
+retry = os.environ.get("OPENS_RETRY", "")
+if retry and os.path.exists(retry):
+    for line in open(retry):
+        names = re.findall(r"Pin (\S+) does not have access point", line)
+        if not names:
+            raise SystemExit(f"route opens: no pin in the router's message: {line.strip()}")
+        for name in names:
+            inst_name, term_name = name.rsplit("/", 1)
+            inst = block.findInst(inst_name)
+            term = inst.findITerm(term_name) if inst else None
+            if term is None or term.getNet() is None:
+                raise SystemExit(f"route opens: pin {name} not found")
+            wire = term.getNet().getWire()
+            if wire is not None:
+                odb.dbWire.destroy(wire)
+                print(f"route opens: wires of {term.getNet().getName()} taken after DRT-1231")
 
 opens = [net for net in block.getNets()
          if net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial()

@@ -350,3 +350,27 @@ did (382.9 ps, 124.0 ps), for the reasons of the section on the clock
 estimate above. The Gray pointer buses pass at every corner (limits 600 ps
 and 150 ps): worst delay 281.4 ps and bit skew 96.6 ps at SS, 194.1 and
 66.8 ps at TT, 143.7 and 49.0 ps at FF (``reports/gray_CORNER.rpt``).
+
+Unrouted nets
+-------------
+
+Both nets have no guide in ``6_4_eco_shift.odb`` (read with ``odb``): the
+repair rounds' incremental global route gave them none, and the detailed
+router passes over a net without guides without a message. The new stage
+``6_6_opens`` (``flow/route_opens.py``) gives each signal net without a wire
+guides over its pins on M1 to M3, takes every routed net's guides so that the
+router keeps its wires, and runs the router once. Its first try on
+``6_5_eco_route.odb`` (10 threads, beside the sign-off's clock check, with up
+to 18 GB in swap) swept the whole block, stood at 3 violations from 20% to
+60% of the first iteration, and stopped after 13 minutes with:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_unpacker/scanned_payload_start_q\[11\]$_DFF_P_/D does not have access point
+
+a pin of a net that nothing had touched, as in the trap that the kit's notes
+describe. The stage now retries up to three times and takes the wires of
+such pins' nets in the next try (as ``eco.mk`` does for the repair routing).
+The second try was run by hand with the first try's error line as its retry
+file (what the recipe's second try does), since the session's time did not
+allow the recipe to repeat the first.

@@ -182,6 +182,19 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   router's first iteration, so it was stopped. The cause was not found. The
   stage now routes every signal net again (`ECO_ROUTE_ALL := 1`)
   ([record](runs/routed_repair.rst)).
+- The repair rounds judge the nets they create without wire parasitics
+  (`EST-0027`: wire load models), so a hold cell that drives several loads is
+  slower routed than repaired: on the latest build the worst setup path at
+  SS (-104.2 ps) runs through an HB4xp67 hold cell driving nine loads in
+  240 ps, and the 14 slew pins sit behind hold cells. The repair routing
+  routes every net again, so a further round costs another 1 h 25 min
+  ([record](runs/routed_repair.rst)).
+- Two of the repair rounds' hold-cell nets got no guide from the incremental
+  global route, and the repair routing left them without a wire and without a
+  message (the sign-off's parasitics check found them). Stage `6_6_opens`
+  (`flow/route_opens.py`) routes such nets with every other wire kept; its
+  first try stopped with DRT-1231 on an untouched pin, and it now retries
+  with that pin's net taken too ([record](runs/routed_repair.rst)).
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
   as two wide words before). The routed database predates this change, and

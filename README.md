@@ -197,10 +197,10 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   with that pin's net taken too ([record](runs/routed_repair.rst)).
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
-  as two wide words before). The routed database predates this change, and
-  the RTL comparison on it still pairs the wrong counters. A build with it
-  reached global routing at +0.22 ps setup and +5.03 ps hold without
-  overflow, and has not been routed in detail ([record](runs/eco.rst)).
+  as two wide words before). The routed frozen RTL predates this change, and
+  the RTL comparison on it paired the wrong counters. The latest build has the
+  change and went through routing and repair, but the RTL comparison (the
+  sign-off's rtl check) has not been run on it ([record](runs/eco.rst)).
 - On routed parasitics `core_clk` misses its insertion and skew caps at SS
   (frozen RTL: 382.9 ps and 124.0 ps). On the latest build, extracted at SS,
   the register clock pins spread from 261.7 to 422.1 ps (160.4 ps) against

@@ -374,3 +374,24 @@ such pins' nets in the next try (as ``eco.mk`` does for the repair routing).
 The second try was run by hand with the first try's error line as its retry
 file (what the recipe's second try does), since the session's time did not
 allow the recipe to repeat the first.
+
+The second try (``logs/6_6_opens_2.log``, 12 threads) took the wires of
+``u_unpacker/scan_payload_start[11]`` as well, so three nets were to be
+routed. The router again swept the whole block, although only three nets
+had guides; its first iteration ended at 7 violations after about 20
+minutes, and its second iteration swept the whole block again at the same
+pace:
+
+.. code-block:: text
+
+   route opens: 3 signal nets without wires: u_unpacker/scan_payload_start\[11\] net30008 net30009
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 7 violations.
+       elapsed time = 00:01:58, memory = 44405.43 (MB).
+
+It had not ended when the session's time ran out, so the final database and
+GDS judged above still hold the two open nets, and the stage's result is not
+yet known. Routing a few nets in a routed block this way costs a whole-block
+sweep per router iteration (about 20 minutes here, 39 to 45 GB), and the
+kept wires may leave violations that the router cannot clear.

@@ -194,7 +194,11 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   message (the sign-off's parasitics check found them). Stage `6_6_opens`
   (`flow/route_opens.py`) routes such nets with every other wire kept; its
   first try stopped with DRT-1231 on an untouched pin, and it now retries
-  with that pin's net taken too ([record](runs/routed_repair.rst)).
+  with that pin's net taken too; the second try ended its first router
+  iteration at 7 violations after 20 minutes, since the router sweeps the
+  whole block each iteration, and had not ended at the session's end, so the
+  final database judged above still has the two opens
+  ([record](runs/routed_repair.rst)).
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
   as two wide words before). The routed frozen RTL predates this change, and

@@ -57,6 +57,38 @@ foreach net [concat $roots $root_nets] {
   assign_ndr -ndr clock_root -net $net
 }
 utl::report "clock_root rule on [llength [concat $roots $root_nets]] nets"
+
+# The same rule on every inner net of the core_clk region trees (a net that drives a tree
+# buffer). In the routed build of runs/routed_repair.rst the latest core_clk registers sat
+# behind the elbow's level-2 nets: 200 to 230 um of M4 and M5 with 100 to 130 cuts for 16 to
+# 24 sinks, about 5.3 kohm in all (3.8 kohm of wire), and 72 ps against 12 ps estimated. A
+# double width halves the wire's part; the estimate counts it as well. Leaf nets keep the
+# default rule: the slow ones there were detours on crowded M2 and M3, which double spacing
+# would crowd further.
+set inner_nets {}
+foreach region $regions {
+  set work [list [$block findNet core_clk_$region]]
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+        lappend below [[[$iterm getInst] getFirstOutput] getNet]
+      }
+    }
+    if {[llength $below]} {
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        lappend inner_nets [$net getName]
+      }
+      lappend work {*}$below
+    }
+  }
+}
+foreach net $inner_nets {
+  assign_ndr -ndr clock_root -net $net
+}
+utl::report "clock_root rule on [llength $inner_nets] inner nets of the region trees"
 estimate_parasitics -placement
 
 # lane trees stay in the fence of their registers

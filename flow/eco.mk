@@ -5,7 +5,7 @@ ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN
                 ECO_REPAIR_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PCT HOLD_CELLS ECO_FUNC_STEPS ECO_SHIFT_STEPS \
                 ECO_SKEW_WINDOW ECO_SKEW_LIMIT DELAY_BUFFER DELAY_BUFFER_PS
 ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) \
-                $(addprefix $(FLOW_DIR)/,eco.tcl hold_classes.tcl route_layers.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \
+                $(addprefix $(FLOW_DIR)/,eco.tcl wireload.py hold_classes.tcl route_layers.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \
                 layer_rc.tcl)
 ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS ECO_ROUTE_ALL ECO_ROUTE_HALO
 ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl route_fill.tcl)
@@ -55,3 +55,15 @@ $(FLOW_BUILD)/6_6_opens.odb: $(STAMPS)/opens
 	  grep 'DRT-1231' $(LOGS)/6_6_opens_$$try.log >> $(OPENS_RETRY); \
 	done; \
 	exit 1
+
+# wireload.py fits a hold-buffer net's model on a hand-written SPEF, and must stop on a
+# *CONN line that it cannot read
+.PHONY: wireload-check
+wireload-check:
+	@mkdir -p $(BUILD)/wireload
+	python3 $(FLOW_DIR)/wireload.py tests/cases/wireload/hold_nets.spef $(BUILD)/wireload/hold_nets.lib 1
+	grep -q 'fanout_length (1, 14.4509);' $(BUILD)/wireload/hold_nets.lib
+	! python3 $(FLOW_DIR)/wireload.py tests/cases/wireload/broken_conn.spef $(BUILD)/wireload/broken.lib 1 \
+	  > $(BUILD)/wireload/broken.log 2>&1
+	grep -q 'line of \*CONN not parsed' $(BUILD)/wireload/broken.log
+	@echo "wireload-check: the model fits the case, and the broken SPEF stops the script"

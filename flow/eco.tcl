@@ -32,10 +32,17 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF)
 # A net that the repair changes has no parasitics until it is routed (EST-0027), so buffering
 # a long net can fail (RSZ-0075). Placement estimates under the SPEF stop repair_design with
-# EST-0104 (inconsistent parasitics state).
+# EST-0104 (inconsistent parasitics state). Such a net gets a wire load model instead, fitted
+# by fanout to the routed nets that hold buffers drive (wireload.py says why and how).
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(SPEF)
 }
+set wireload [file rootname $::env(SPEF)]_wireload.lib
+exec python3 $::env(FLOW_DIR)/wireload.py $::env(SPEF) $wireload >@ stdout
+# the model is found by its library's name, so one corner's read serves both (a second
+# read only warns STA-1140, library already exists)
+read_liberty -corner SS $wireload
+set_wire_load_model -name routed_hold -library eco_wireload
 proc report_round {when} {
   report_corners $when
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5

@@ -124,6 +124,44 @@ if {$::env(ECO_ROUTE_ALL)} {
   utl::report "eco route: $unrouted signal nets without wires, [dict size $hot] squares of 1 um near their pins,\
     $near routed nets with guides there routed again, $kept keep their wires"
 }
+# The repair rounds' incremental global route can leave a new net without guides (two
+# hold-cell nets whose pins lie within a micron, runs/routed_repair.rst), and the router
+# passes over a net without guides without a word. Each such net gets guides over its
+# pins on M1 to M3, one micron round them, as route_opens.py does after the routing.
+proc guide_unguided_nets {block} {
+  set tech [ord::get_db_tech]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set margin [$block getDbUnitsPerMicron]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getGuides]] > 0
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set boxes {}
+    foreach term [$net getITerms] {
+      lappend boxes [$term getBBox]
+    }
+    foreach term [$net getBTerms] {
+      lappend boxes [$term getBBox]
+    }
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set rect [odb::new_Rect [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    foreach {layer via} [list $m1 $m2 $m2 $m3 $m3 $m3] {
+      odb::dbGuide_create $net $layer $via $rect 0
+    }
+    lappend names [$net getName]
+  }
+  utl::report "eco route: [llength $names] signal nets without wires had no guides and got guides over their pins: $names"
+}
+guide_unguided_nets $block
+
 if {!$::env(ECO_ROUTE_ALL) && $unrouted == 0} {
   # threshold swaps alone leave no net to route: the rows are filled again only
   utl::report "eco route: no net to route"

@@ -60,11 +60,13 @@ ROUTE_ADJUSTMENT      := 0.25
 # single layers' shares after ROUTE_ADJUSTMENT, as layer and share pairs (flow/route_layers.tcl)
 ROUTE_LAYER_ADJUSTMENTS :=
 ROUTE_REPAIR          := 1
-# 1 keeps the tree stage's double width and spacing on the clock root nets in detailed
-# routing, 0 routes them at the default rule. The routing of the later flow ran with 0, to
-# test whether the rule made the router's first iteration grow to 44 GB (the first pass's
-# netlist, without the rule, took 26 GB); it grew at the same pace without it.
-ROUTE_CLOCK_NDR       := 0
+# 1 keeps the tree stage's double width and spacing on the clock root nets and the inner
+# nets of the region trees in detailed routing, 0 routes them at the default rule. Routings
+# of the later flow ran with 0, to test whether the rule made the router's first iteration
+# grow to 44 GB (the first pass's netlist, without the rule, took 26 GB); it grew at the
+# same pace without it. 1 again since the tree stage puts the rule on the inner nets, whose
+# routed resistance made the core_clk skew (flow/cts.tcl).
+ROUTE_CLOCK_NDR       := 1
 ROUTE_REPAIR_TNS      := 100
 ROUTE_REPAIR_PASSES   := 4
 # Global routing's repair keeps 20% of the slew and capacitance limits and 20 ps of setup in

@@ -3,6 +3,8 @@
 # moved; those lose their wires and get new guides, and eco_route.tcl routes them.
 source $::env(FLOW_DIR)/cts_lib.tcl
 source $::env(FLOW_DIR)/clock_skew.tcl
+source $::env(FLOW_DIR)/clock_split.tcl
+source $::env(FLOW_DIR)/hold_mend.tcl
 
 # Two corners (FAST_CORNER=1 in timing.tcl): hold is repaired where it is tightest (FF)
 # without losing the slow corner.
@@ -86,6 +88,9 @@ foreach step $::env(ECO_STEPS) {
     skew {
       pad_early_clock_groups core_clk $::env(ECO_SKEW_WINDOW) $::env(DELAY_BUFFER_PS) $::env(ECO_SKEW_LIMIT)
     }
+    clock_split {
+      split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW_PS)
+    }
     design { repair_design }
     setup {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
@@ -99,6 +104,9 @@ foreach step $::env(ECO_STEPS) {
     hold {
       repair_hold $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
         -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT)
+    }
+    mend {
+      mend_hold $::env(ECO_MEND_MARGIN) $::env(ECO_MEND_SETUP_FLOOR) $::env(MEND_CELLS)
     }
     default { error "unknown ECO step $step" }
   }

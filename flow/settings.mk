@@ -123,8 +123,14 @@ ECO_ROUTE_HALO        := 0
 # left out here. "vt" (threshold swaps only, no wire changes) stands where "setup" (which
 # also sizes, buffers and clones cells) stood, since every changed net must be routed again
 # (runs/eco_route_probe.rst); the design and hold steps add cells.
-ECO_FUNC_STEPS        := design vt hold
-ECO_SHIFT_STEPS       := vt hold
+ECO_FUNC_STEPS        := design vt hold mend
+ECO_SHIFT_STEPS       := vt hold mend
+# "mend" (hold_mend.tcl) gives each endpoint that the hold step leaves under
+# ECO_MEND_MARGIN ps one of MEND_CELLS ahead of its pin, a longer one each pass, where its
+# setup slack is at least ECO_MEND_SETUP_FLOOR ps (an HB4 adds about 100 ps at SS)
+ECO_MEND_MARGIN       := 2
+ECO_MEND_SETUP_FLOOR  := 120
+MEND_CELLS            := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 ECO_SKEW_WINDOW       := 30
 ECO_SKEW_LIMIT        := 4
 # The kit's hold buffers, barred everywhere else by *xp*, for hold repair only: at FF a BUFx2

@@ -8,7 +8,7 @@
 # inputs, placed at the centroid of the half of the net's sinks that lies farther from the
 # driver (split at the median along the wider side of the sinks' box); that half moves to
 # the twin's own net. Nets with an SRAM clock pin are reported, not split.
-proc split_slow_clock_nets {limit_ps} {
+proc split_slow_clock_nets {limit_ps max_nets} {
   set block [ord::get_db_block]
   set slow {}
   set worst 0.0
@@ -25,8 +25,17 @@ proc split_slow_clock_nets {limit_ps} {
   }
   utl::report [format "clock split: %d clock nets with register clock pins over %.1f ps (worst %.1f ps)" \
     [dict size $slow] $limit_ps $worst]
+  # the worst MAX_NETS nets only; the others are reported
+  set order [lsort -real -decreasing -index 1 [lmap {name pins} $slow {
+    list $name [lindex [lsort -real -decreasing -index 1 $pins] 0 1]
+  }]]
+  foreach entry [lrange $order $max_nets end] {
+    utl::report "clock split: [lindex $entry 0] (worst [lindex $entry 1] ps) beyond the first $max_nets, left"
+  }
   set split 0
-  dict for {name pins} $slow {
+  foreach entry [lrange $order 0 [expr {$max_nets - 1}]] {
+    set name [lindex $entry 0]
+    set pins [dict get $slow $name]
     set net [$block findNet $name]
     set driver_term [$net getFirstOutput]
     if {$driver_term eq "NULL"} {
@@ -69,11 +78,13 @@ proc split_slow_clock_nets {limit_ps} {
     set high_mean [expr {[tcl::mathop::+ {*}[lmap point $high {lindex $point $axis}]] / [llength $high]}]
     set far [expr {abs($high_mean - $driver_pos) >= abs($low_mean - $driver_pos) ? $high : $low}]
     # the twin, its inputs on the driver's input nets
+    # named as the plan stage names gate clones: the origin's name and _clone with a number
+    regsub {_clone[0-9]+$} [$driver getName] {} origin
     set serial 0
-    while {[$block findInst [$driver getName]_split$serial] ne "NULL" || [$block findNet ${name}_split$serial] ne "NULL"} {
+    while {[$block findInst ${origin}_clone$serial] ne "NULL" || [$block findNet ${name}_split$serial] ne "NULL"} {
       incr serial
     }
-    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$serial]
+    set twin [odb::dbInst_create $block [$driver getMaster] ${origin}_clone$serial]
     $twin setSourceType TIMING
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

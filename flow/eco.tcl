@@ -89,7 +89,7 @@ foreach step $::env(ECO_STEPS) {
       pad_early_clock_groups core_clk $::env(ECO_SKEW_WINDOW) $::env(DELAY_BUFFER_PS) $::env(ECO_SKEW_LIMIT)
     }
     clock_split {
-      split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW_PS)
+      split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW_PS) $::env(CLOCK_SPLIT_MAX_NETS)
     }
     design { repair_design }
     setup {

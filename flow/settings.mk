@@ -123,12 +123,19 @@ ECO_ROUTE_HALO        := 0
 # left out here. "vt" (threshold swaps only, no wire changes) stands where "setup" (which
 # also sizes, buffers and clones cells) stood, since every changed net must be routed again
 # (runs/eco_route_probe.rst); the design and hold steps add cells.
-ECO_FUNC_STEPS        := design vt hold mend
+ECO_FUNC_STEPS        := clock_split design vt hold mend
 ECO_SHIFT_STEPS       := vt hold mend
 # "mend" (hold_mend.tcl) gives each endpoint that the hold step leaves under
 # ECO_MEND_MARGIN ps one of MEND_CELLS ahead of its pin, a longer one each pass, where its
 # setup slack is at least ECO_MEND_SETUP_FLOOR ps (an HB4 adds about 100 ps at SS)
 ECO_MEND_MARGIN       := 2
+# "clock_split" (clock_split.tcl) gives a clock net whose register clock pins see more than
+# CLOCK_SPLIT_SLEW_PS at SS a twin driver for its far half, on the CLOCK_SPLIT_MAX_NETS worst
+# nets. The sign-off's limit is 60 ps at TT; an ICGx4 or BUFx4f of the kit with a lumped load
+# gives 1.47 times the TT slew at SS (5 to 60 fF, a probe with the SLVT Liberty), and a wire's
+# own part of the slew is the same at both, so 75 ps lies between the two.
+CLOCK_SPLIT_SLEW_PS   := 75
+CLOCK_SPLIT_MAX_NETS  := 40
 ECO_MEND_SETUP_FLOOR  := 120
 MEND_CELLS            := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 ECO_SKEW_WINDOW       := 30

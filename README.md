@@ -112,6 +112,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make flow-check-fault` | shows `flow-check` failing on a database with one pin and one lane register moved |
 | `make feeds-check` | holds `signoff/massif_tlrx.feeds.toml` to the feed points of the grid as built |
+| `make wireload-check` | fits the repair rounds' wire load model on a hand-written SPEF, and sees the script stop on a broken one |
 | `make check-sdc-fault` | shows the SDC check failing on a constraint that matches nothing |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
@@ -120,7 +121,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
 | `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
-| `make eco` | repair on the routed database in each mode at SS and FF (electrical limits, setup by threshold swaps only, hold), grid via clean-up, routing of the changed nets and their neighbours |
+| `make eco` | repair on the routed database in each mode at SS and FF (clock nets with too much slew split, electrical limits, setup by threshold swaps only, hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
 | `make gray-report` | delay and bit skew of the eight Gray buses at SS, TT and FF |
@@ -145,7 +146,7 @@ crossings, timing, layout and decks. The project's own scripts cover the rest.
 The last column names the bad input on which each was seen to fail. Apart
 from the four-state check and the feed-point check, each fault case is a make
 target (`flow-check-fault`, `check-sdc-fault`, `scan-sim-fault`,
-`clock-report-fault`, `gray-report-fault`). The feed-point check was run by
+`clock-report-fault`, `gray-report-fault`, `wireload-check`). The feed-point check was run by
 hand with `FLOW_BUILD` set to the database of the first routed pass.
 
 | script | checks | fault case |
@@ -157,6 +158,7 @@ hand with `FLOW_BUILD` set to the database of the first routed pass.
 | `tests/scan` | scan shift through every chain of the final netlist | two chains trading flops across lane clocks |
 | `flow/clock_report.*` | clock insertion and skew at each corner, SLVT share | one register behind a long buffer chain |
 | `flow/gray_report.tcl` | Gray bus delay and bit skew at each corner | one first stage moved 150 um |
+| `flow/wireload.py` (`make wireload-check`) | the wire load model it writes for the repair rounds, on a hand-written SPEF | a `*CONN` line without a direction |
 
 Flat timing across a hierarchy does not apply, since the block is flat.
 

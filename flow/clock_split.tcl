@@ -12,8 +12,12 @@ proc split_slow_clock_nets {limit_ps max_nets} {
   set block [ord::get_db_block]
   set slow {}
   set worst 0.0
+  set worst_all 0.0
+  set pins_all 0
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
+    set worst_all [expr {max($worst_all, $slew)}]
+    incr pins_all
     if {$slew > $limit_ps} {
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
@@ -23,8 +27,8 @@ proc split_slow_clock_nets {limit_ps max_nets} {
       }
     }
   }
-  utl::report [format "clock split: %d clock nets with register clock pins over %.1f ps (worst %.1f ps)" \
-    [dict size $slow] $limit_ps $worst]
+  utl::report [format "clock split: %d register clock pins, worst slew %.1f ps; %d clock nets with pins over %.1f ps" \
+    $pins_all $worst_all [dict size $slow] $limit_ps]
   # the worst MAX_NETS nets only; the others are reported
   set order [lsort -real -decreasing -index 1 [lmap {name pins} $slow {
     list $name [lindex [lsort -real -decreasing -index 1 $pins] 0 1]

@@ -57,13 +57,16 @@ $(FLOW_BUILD)/6_6_opens.odb: $(STAMPS)/opens
 	done; \
 	exit 1
 
-# wireload.py fits a hold-buffer net's model on a hand-written SPEF, and must stop on a
-# *CONN line that it cannot read
+# wireload.py fits a hold-buffer net's model on a hand-written SPEF, falls back to every
+# cell-driven net where hold-buffer nets are too few, and must stop on a *CONN line that it
+# cannot read
 .PHONY: wireload-check
 wireload-check:
 	@mkdir -p $(BUILD)/wireload
 	python3 $(FLOW_DIR)/wireload.py tests/cases/wireload/hold_nets.spef $(BUILD)/wireload/hold_nets.lib 1
 	grep -q 'fanout_length (1, 14.4509);' $(BUILD)/wireload/hold_nets.lib
+	python3 $(FLOW_DIR)/wireload.py tests/cases/wireload/hold_nets.spef $(BUILD)/wireload/all_nets.lib 4
+	grep -q 'too few hold-buffer nets' $(BUILD)/wireload/all_nets.lib
 	! python3 $(FLOW_DIR)/wireload.py tests/cases/wireload/broken_conn.spef $(BUILD)/wireload/broken.lib 1 \
 	  > $(BUILD)/wireload/broken.log 2>&1
 	grep -q 'line of \*CONN not parsed' $(BUILD)/wireload/broken.log

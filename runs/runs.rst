@@ -43,6 +43,8 @@ route, new 472d3a6         routed       n/a        n/a       n/a     0         0
 route, third 472d3a6       routed       -44.2      -5.22     -80.2   0         0      87,569 core  routed_repair.rst
 repair func, 18dca22       repair       -38.2      -0.99     23.8    n/a       n/a    87,569 core  routed_repair.rst
 repair shift, 18dca22      repair       +109.9     0         26.6    n/a       n/a    87,569 core  routed_repair.rst
+clock tree, fourth c9a2560 clock tree   -12.5      -0.24     15.7    n/a       n/a    87,569 core  repair_steps.rst
+global route, 4th c9a2560  global rte   +19.7      0         5.1     0         n/a    87,569 core  repair_steps.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -69,3 +71,8 @@ before any change (extracted, SS; hold at FF -81.5 ps). The repair rows give
 the rounds' figures after their changes, with placement estimates on the
 changed nets and before the repair routing; the shift row is in mode
 ``shift``. Hold at FF after them: -21.1 ps in ``func``, +8.0 ps in ``shift``.
+The rows "c9a2560" are a fourth build from synthesis, with the ``clock_root``
+rule on the inner nets of the region trees (placement repeated -46.77 ps).
+Its clock tree row gives setup and hold at SS after the tree's hold repair
+(FF hold +4.2 ps); its detailed routing had not ended when the session's
+records were written.

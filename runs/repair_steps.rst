@@ -1,0 +1,128 @@
+Repair steps for the routed database, and a build with the inner-net rule
+==========================================================================
+
+The routed build of routed_repair.rst left four kinds of miss that the flow
+itself caused: setup at SS (-104.2 ps) and 14 slew pins behind hold cells that
+the repair rounds had judged with no wire on their new nets; 9 hold endpoints
+at FF (-9.6 ps) that ``repair_timing -hold`` left (RSZ-0064); two hold-cell
+nets without guides, which the repair routing left open; and the ``core_clk``
+skew from a few slow elbow level-2 nets and clock-gate leaf nets. This record
+covers the changes made for them (commits c9a2560 to the commit of this
+record), the probes that exercised them, and a new build from synthesis with
+them, which had reached detailed routing when this record was written.
+
+Changes
+-------
+
+- ``flow/wireload.py`` and ``eco.tcl``: after reading the routed extraction,
+  each repair round fits a Liberty wire load model (mean extracted wire
+  capacitance by fanout of the routed nets that hold buffers drive; the
+  platform's signal wire resistance per micron) and sets it as the design's
+  wire load model. OpenSTA then gives a net without parasitics (one the round
+  made or changed) that model instead of no wire (EST-0027). With too few
+  hold-buffer nets, every net a cell drives is fitted instead.
+  ``make wireload-check`` (in CI) runs the script on a hand-written SPEF, on
+  its fallback, and on a SPEF with a broken ``*CONN`` line, on which it must
+  stop.
+- ``flow/hold_mend.tcl``, step ``mend`` after ``hold`` in both rounds: each
+  endpoint still under ``ECO_MEND_MARGIN`` (2 ps) of hold, on a cell's pin
+  with at least ``ECO_MEND_SETUP_FLOOR`` (120 ps) of setup slack, gets one of
+  the kit's hold buffers ahead of that pin alone (``insert_buffer
+  -load_pins``), HB1 first and a longer one each pass.
+- ``flow/clock_split.tcl``, step ``clock_split`` first in the functional
+  round: a clock net whose register clock pins see more than
+  ``CLOCK_SPLIT_SLEW_PS`` (75 ps) at SS gets a twin of its driver, named as
+  the plan stage names gate clones, for the half of its sinks farther from
+  the driver, on the 40 worst nets at most. The threshold comes from a probe
+  of the kit's ICGx4 and BUFx4f (SLVT Liberty, lumped loads of 5 to 60 fF):
+  SS gives 1.47 times the TT slew, and the sign-off's limit is 60 ps at TT.
+- ``eco_route.tcl``: before routing, every signal net without wires and
+  without guides gets guides over its pins on M1 to M3.
+- ``cts.tcl``: the ``clock_root`` rule (double width and spacing) goes on
+  every inner net of the ``core_clk`` region trees as well, and
+  ``ROUTE_CLOCK_NDR := 1`` keeps it in routing.
+
+Probes
+------
+
+A tiny netlist (one flop, an HB4xp67 with three loads, no parasitics) in
+OpenROAD: without the model the hold buffer's net counts 0 fF of wire; with
+``set_wire_load_model`` on a model of 4 fF at fanout 3 it counts 4.00 fF at
+both corners (one read of the model's Liberty serves both).
+
+The block of 48 chained gcd copies of tests/cases/eco_probe, routed by the
+kit's flow (3 threads, 32 min), with a constraint of 2 ns and 60 ps of hold
+uncertainty so that hold repair has work, through ``make
+build/probe/6_5_eco_route.odb FLOW_BUILD=build/probe`` (3 threads):
+
+- The first try stopped in ``wireload.py`` with 0 hold-buffer nets (the kit's
+  flow had inserted none), hence the fallback. The second fitted 14,734
+  cell-driven nets (fanout 1: 0.10 fF on 9,815 nets; fanout 16: 4.47 fF on
+  366) and the rounds ran: hold at FF from -12.9 ps to +8.0 ps with 767 hold
+  buffers, nothing for ``mend``, no clock pin over 75 ps (the block's worst
+  register clock pin slew is 27.5 ps at SS).
+- The repair routing gave no net guides (none lacked them), routed every
+  signal net again and ended clean in 20 min 17 s (2,736 and 294 violations
+  after the first two iterations, 0 at the end), and placed 47,353 fillers.
+- An OpenROAD session on the same routed block and extraction ran the two
+  new steps at forced settings (a script outside the repository):
+  ``clock_split`` at 12 ps on 3 nets split three leaf nets of 21 to 23 sinks
+  (``clknet_leaf_52_clk`` gets ``clkbuf_leaf_52_clk_clone0`` for 11 of 23),
+  and ``mend`` at a 40 ps margin put 3,751 hold buffers ahead of 1,680
+  endpoint pins in three passes (HB1, HB2, HB3), leaving none under 40 ps;
+  legalization and ``check_placement`` passed.
+
+So both steps and the wire load model run on a routed database; none of them
+has yet run on this block's routed database.
+
+Build from synthesis
+--------------------
+
+The machine was new again. ``make place THREADS=14``, then ``make final
+THREADS=14`` from a script outside the repository (the CI rehearsal and the
+probes above ran beside the first stages). Stage times from the log files'
+dates, against the previous machine's (routed_repair.rst): synthesis 13 min
+(5), floorplan and grid 4 (2), placement 63 (34), tree 49 (25), global
+routing 39 (19). Detailed routing started at 11:27 and stood at 40% of its
+first iteration after 19 minutes (22,699 violations, 37 GB), about 2.3 times
+the previous machine's pace, so it could not end within this session.
+
+Placement repeated the earlier figure (``worst slack max -46.77``). The tree
+stage put the rule on 20 root nets and on 20 inner nets of the region trees:
+
+.. code-block:: text
+
+   clock_root rule on 20 nets
+   clock_root rule on 20 inner nets of the region trees
+   core_clk upper: 9703 registers, 2 delay buffers, mean latency 283.3 ps
+   core_clk elbow: 6499 registers, 0 delay buffers, mean latency 285.3 ps
+   core_clk inner: 4621 registers, 1 delay buffers, mean latency 290.0 ps
+   core_clk outer: 2398 registers, 2 delay buffers, mean latency 296.1 ps
+
+against 286.5, 290.1, 292.4 and 298.0 ps without the rule on the inner nets
+(tree_rework.rst): the placement estimate counts the wider wire too. Hold
+repair after the tree took 5,994 buffers (6,532 before) and 6 in shift mode,
+and left +15.7 ps at SS and +4.2 ps at FF in func (before: +14.9, +4.2).
+
+Global routing ended without overflow (2,138,596 um against 2,140,719;
+M2 52.71% and M3 57.54% of their resources), with setup -279.6 ps on its own
+parasitics before repair and +19.7 ps after (+17.4 before), and hold
++5.1 ps at SS on placement parasitics (+6.1 before):
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 2138596 um
+   after setup repair, default: setup WNS 19.7 ps TNS 0.0 ps hold WNS -39.7 ps TNS -179.8 ps
+   placement estimate, default: setup WNS -1.6 ps TNS -2.3 ps hold WNS 5.1 ps TNS 0.0 ps
+
+Whether the rule on the inner nets makes the routed elbow faster, and what
+the new repair steps do on this block, are not known: that needs the routed
+database and its extraction (``clock_compare.tcl``, then the repair rounds'
+logs), which this session did not reach.
+
+CI rehearsal
+------------
+
+``bash .ci/run`` on a clean clone of 56ecd6a with an empty ``HOME``, beside
+placement and the probe: passed in 32 min 23 s, with ``wireload-check``
+among its targets.

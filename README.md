@@ -55,6 +55,19 @@ are up to 60 ps slower routed than the placement estimate that the tree is
 balanced on. Lane clocks, the SLVT share (30.1%) and the Gray buses (281.4 ps,
 96.6 ps at SS) pass.
 
+Since that build, the repair rounds give the nets they create a wire load
+model fitted to the routed hold-buffer nets, mend the hold endpoints that
+hold repair leaves with one hold buffer each, split clock nets whose
+register pins see too much slew, and the repair routing gives guides to any
+net without them; the tree stage puts the clock root rule on the inner nets
+of the `core_clk` region trees too. These steps ran on a routed probe block
+of 14,349 cells (repair routing clean in 20 minutes), not yet on this block.
+A fourth build from synthesis with them reached detailed routing on a slower
+machine (global routing without overflow, +19.7 ps setup, +5.1 ps hold at SS
+on placement parasitics), but its routing had not ended when this was
+written, so none of the figures above comes from it
+([record](runs/repair_steps.rst)).
+
 ## Targets and results
 
 | target | limit | measured | run |
@@ -87,6 +100,7 @@ balanced on. Lane clocks, the SLVT share (30.1%) and the Gray buses (281.4 ps,
 | DRC, repaired database | no class beyond a stock block's | deck: no V7.AUX.1 sliver, drc's items pass (193 of 961 windows) | same run |
 | clock insertion and skew at SS, repaired database | 350 ps and 80 ps core_clk, 150 ps lanes | core_clk 433.9 ps max, 170.1 ps skew (missed); lanes at most 143.5 ps, skew at most 44.2 ps; SLVT 30.1% | `make clock-report` with that run's SPEFs, same record |
 | Gray buses, repaired database | 600 ps, 150 ps | 281.4 ps, 96.6 ps at SS | `make gray-report` with that run's SPEFs, same record |
+| setup and hold at SS, global route, inner-net rule | 0, 0 | +19.7 ps (global route's parasitics), +5.1 ps hold (placement parasitics), no overflow, 2,138,596 um | `make final THREADS=14` at c9a2560 (stopped by the session in detailed routing), [record](runs/repair_steps.rst) |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks fails; rtl, drc, slack and electrical are open | `signoff run --record` on the clean build, [record](runs/freeze_signoff.rst) |
 
@@ -190,7 +204,9 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   SS (-104.2 ps) runs through an HB4xp67 hold cell driving nine loads in
   240 ps, and the 14 slew pins sit behind hold cells. The repair routing
   routes every net again, so a further round costs another 1 h 25 min
-  ([record](runs/routed_repair.rst)).
+  ([record](runs/routed_repair.rst)). The rounds now set a wire load model fitted to
+  the routed hold-buffer nets (`flow/wireload.py`); it has run on the probe
+  block only ([record](runs/repair_steps.rst)).
 - Two of the repair rounds' hold-cell nets got no guide from the incremental
   global route, and the repair routing left them without a wire and without a
   message (the sign-off's parasitics check found them). Stage `6_6_opens`
@@ -200,7 +216,9 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   iteration at 7 violations after 20 minutes, since the router sweeps the
   whole block each iteration, and had not ended at the session's end, so the
   final database judged above still has the two opens
-  ([record](runs/routed_repair.rst)).
+  ([record](runs/routed_repair.rst)). The repair routing now gives any signal net
+  without wires and guides guides over its pins first, so stage `6_6_opens`
+  should find nothing; that has not been seen on this block.
 - Synthesis now maps arrays to registers one word per element, so the
   register names match the RTL's (the counters of `u_core_registers` came out
   as two wide words before). The routed frozen RTL predates this change, and
@@ -216,8 +234,12 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   elbow region, routed among the SRAMs with about half a via per micron, and
   clock-gate leaf nets routed on M2 and M3 (OpenROAD holds only non-leaf
   clock nets to the clock layers) came up to 60 ps slower
-  ([record](runs/routed_repair.rst)). The tree stage has not been changed for
-  this yet; nothing in the flow balances the tree on routed parasitics.
+  ([record](runs/routed_repair.rst)). The tree stage now puts the clock root
+  rule (double width and spacing) on the 20 inner nets of the region trees,
+  and the functional repair round splits clock nets over 75 ps of pin slew
+  at SS; whether either helps routed is not yet known
+  ([record](runs/repair_steps.rst)). Nothing in the flow balances the tree
+  on routed parasitics.
 - Global routing repairs at SS alone, since setup repair with both corners
   loaded was too slow on this block. Its changes left hold at FF at
   -11.4 ps (TNS -0.09 ns, placement parasitics, read in a session of its
@@ -235,10 +257,12 @@ Flat timing across a hierarchy does not apply, since the block is flat.
 - Detailed routing of the full block peaks at 44 to 49 GB on 6 to 14
   threads, so it must run with nothing else on the machine and with swap. On
   14 threads it ended clean after 3 hours 7 minutes on one machine and, with
-  the same result, 1 hour 22 minutes on another ([record](runs/routed_repair.rst)). Why it needs about twice the memory and 1.5 times the
+  the same result, 1 hour 22 minutes on another ([record](runs/routed_repair.rst)); on a third, its first iteration ran at about 2.3 times
+  that pace ([record](runs/repair_steps.rst)). Why it needs about twice the memory and 1.5 times the
   processor time of the first pass's netlist was not found; the clock root
-  rule is not the cause, since a run without it (`ROUTE_CLOCK_NDR := 0`, now
-  the setting) grew at the same pace.
+  rule is not the cause, since a run without it (`ROUTE_CLOCK_NDR := 0`)
+  grew at the same pace. The rule is on again (`ROUTE_CLOCK_NDR := 1`) for
+  the inner nets of the region trees.
 - Setup after the clock tree reads about -350 ps before repair, most of it at
   clock-gate clone enables, whose clock arrives one cluster stage ahead of
   their registers. The bounded repair closes it, at the cost of buffers.

@@ -67,21 +67,10 @@ utl::report "clock_root rule on [llength [concat $roots $root_nets]] nets"
 # would crowd further.
 set inner_nets {}
 foreach region $regions {
-  set work [list [$block findNet core_clk_$region]]
-  while {[llength $work]} {
-    set net [lindex $work 0]
-    set work [lrange $work 1 end]
-    set below {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
-        lappend below [[[$iterm getInst] getFirstOutput] getNet]
-      }
-    }
-    if {[llength $below]} {
-      if {[$net getNonDefaultRule] eq "NULL"} {
-        lappend inner_nets [$net getName]
-      }
-      lappend work {*}$below
+  lassign [tree core_clk_$region] buffers leaves
+  foreach net [concat [list [$block findNet core_clk_$region]] [lmap buffer $buffers {[$buffer getFirstOutput] getNet}]] {
+    if {$net ni $leaves && [$net getNonDefaultRule] eq "NULL"} {
+      lappend inner_nets [$net getName]
     }
   }
 }

@@ -99,7 +99,10 @@ stage put the rule on 20 root nets and on 20 inner nets of the region trees:
    core_clk inner: 4621 registers, 1 delay buffers, mean latency 290.0 ps
    core_clk outer: 2398 registers, 2 delay buffers, mean latency 296.1 ps
 
-against 286.5, 290.1, 292.4 and 298.0 ps without the rule on the inner nets
+(after the build, cts.tcl's walk was rewritten to use ``tree`` from
+``cts_lib.tcl``; a session that ran both walks on ``objects/5_3_tree.odb``
+found the same 28 nets, the 20 inner ones and the trees' upper nets, all with
+the rule), against 286.5, 290.1, 292.4 and 298.0 ps without the rule on the inner nets
 (tree_rework.rst): the placement estimate counts the wider wire too. Hold
 repair after the tree took 5,994 buffers (6,532 before) and 6 in shift mode,
 and left +15.7 ps at SS and +4.2 ps at FF in func (before: +14.9, +4.2).

@@ -128,4 +128,7 @@ CI rehearsal
 
 ``bash .ci/run`` on a clean clone of 56ecd6a with an empty ``HOME``, beside
 placement and the probe: passed in 32 min 23 s, with ``wireload-check``
-among its targets.
+among its targets. The later commits change, of what CI runs, only
+``wireload.py`` and the ``wireload-check`` recipe; ``make wireload-check`` on a
+clean clone of 1d6fc82 with an empty ``HOME`` passed, and the whole
+rehearsal was not run again (detailed routing held the machine).

@@ -64,9 +64,11 @@ ROUTE_REPAIR          := 1
 # nets of the region trees in detailed routing, 0 routes them at the default rule. Routings
 # of the later flow ran with 0, to test whether the rule made the router's first iteration
 # grow to 44 GB (the first pass's netlist, without the rule, took 26 GB); it grew at the
-# same pace without it. 1 again since the tree stage puts the rule on the inner nets, whose
-# routed resistance made the core_clk skew (flow/cts.tcl).
-ROUTE_CLOCK_NDR       := 1
+# same pace without it. With 1 and the rule on the inner nets of the region trees too
+# (flow/cts.tcl), the fifth build's detailed routing stood at 377 violations from its 10th to
+# its 12th iteration, 386 of the 387 in its 10th-iteration report on clock nets with the rule
+# (362 Rect Only on M4 and M5), so it was stopped (runs/repair_steps.rst); 0 again.
+ROUTE_CLOCK_NDR       := 0
 ROUTE_REPAIR_TNS      := 100
 ROUTE_REPAIR_PASSES   := 4
 # Global routing's repair keeps 20% of the slew and capacitance limits and 20 ps of setup in

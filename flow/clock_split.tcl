@@ -7,8 +7,37 @@
 # see. Each such net's driver (a clock gate or a clock buffer) gets a twin with the same
 # inputs, placed at the centroid of the half of the net's sinks that lies farther from the
 # driver (split at the median along the wider side of the sinks' box); that half moves to
-# the twin's own net. Nets with an SRAM clock pin are reported, not split.
-proc split_slow_clock_nets {limit_ps max_nets} {
+# the twin's own net. Nets with an SRAM clock pin are reported, not split. The same split
+# serves the core_clk nets of port registers that arrive late (port_register_clock_pins).
+# The registers of CLOCK on port paths: the sign-off's port budgets count from their mean
+# clock arrival, and hold each of them within 5% of the period of that mean (ASAP7). On the
+# routed frozen RTL the egress output registers, on clock-gate leaf nets, stood up to 62.4 ps
+# after it at SS, against 14 ps or less on the tree stage's placement estimate.
+proc port_register_clock_pins {clock} {
+  set insts {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    dict set insts [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    # input ports are start points too
+    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+      dict set insts [get_full_name $cell] 1
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[dict exists $insts [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Clock nets to split: those with a register clock pin over LIMIT ps of slew, and, where
+# PORT_WINDOW is above 0, those with a port register of core_clk whose arrival lies more than
+# PORT_WINDOW ps after the mean of all port registers. Late port nets come first; at most
+# MAX_NETS nets in all.
+proc split_slow_clock_nets {limit_ps max_nets {port_window 0}} {
   set block [ord::get_db_block]
   set slow {}
   set worst 0.0
@@ -29,17 +58,45 @@ proc split_slow_clock_nets {limit_ps max_nets} {
   }
   utl::report [format "clock split: %d register clock pins, worst slew %.1f ps; %d clock nets with pins over %.1f ps" \
     $pins_all $worst_all [dict size $slow] $limit_ps]
-  # the worst MAX_NETS nets only; the others are reported
-  set order [lsort -real -decreasing -index 1 [lmap {name pins} $slow {
-    list $name [lindex [lsort -real -decreasing -index 1 $pins] 0 1]
-  }]]
+  set late {}
+  if {$port_window > 0} {
+    set ports [port_register_clock_pins core_clk]
+    if {![llength $ports]} {
+      error "clock split: no port register of core_clk"
+    }
+    set arrivals [lmap pin $ports {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    foreach pin $ports arrival $arrivals {
+      if {$arrival > $mean + $port_window} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend late [$net getName] [format "%s %.1f" [get_full_name $pin] [expr {$arrival - $mean}]]
+      }
+    }
+    utl::report [format "clock split: %d port registers of core_clk, mean arrival %.1f ps, latest %.1f ps after it; %d clock nets with port registers over %.1f ps after it" \
+      [llength $ports] $mean [expr {$latest - $mean}] [dict size $late] $port_window]
+  }
+  # worst first; the nets beyond MAX_NETS are reported
+  set order {}
+  foreach kind {late slow} {
+    foreach entry [lsort -real -decreasing -index 1 [lmap {name pins} [set $kind] {
+      list $name [lindex [lsort -real -decreasing -index 1 $pins] 0 1]
+    }]] {
+      set name [lindex $entry 0]
+      if {$kind eq "slow" && [dict exists $late $name]} {
+        continue
+      }
+      lappend order [list $name [lindex $entry 1] $kind]
+    }
+  }
   foreach entry [lrange $order $max_nets end] {
-    utl::report "clock split: [lindex $entry 0] (worst [lindex $entry 1] ps) beyond the first $max_nets, left"
+    lassign $entry name figure kind
+    utl::report "clock split: $name ($kind, worst $figure ps) beyond the first $max_nets, left"
   }
   set split 0
   foreach entry [lrange $order 0 [expr {$max_nets - 1}]] {
-    set name [lindex $entry 0]
-    set pins [dict get $slow $name]
+    lassign $entry name - kind
+    set pins [dict get [set $kind] $name]
     set net [$block findNet $name]
     set driver_term [$net getFirstOutput]
     if {$driver_term eq "NULL"} {

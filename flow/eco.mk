@@ -3,7 +3,7 @@
 # detailed routing of the nets they touched. The final stage reads the result.
 ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ECO_REPAIR_TNS \
                 ECO_REPAIR_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PCT HOLD_CELLS ECO_FUNC_STEPS ECO_SHIFT_STEPS \
-                ECO_SKEW_WINDOW ECO_SKEW_LIMIT DELAY_BUFFER DELAY_BUFFER_PS CLOCK_SPLIT_SLEW_PS CLOCK_SPLIT_MAX_NETS \
+                ECO_SKEW_WINDOW ECO_SKEW_LIMIT DELAY_BUFFER DELAY_BUFFER_PS CLOCK_SPLIT_SLEW_PS CLOCK_SPLIT_MAX_NETS CLOCK_SPLIT_PORT_PS \
                 ECO_MEND_MARGIN ECO_MEND_SETUP_FLOOR MEND_CELLS
 ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) \
                 $(addprefix $(FLOW_DIR)/,eco.tcl wireload.py clock_split.tcl hold_mend.tcl hold_classes.tcl route_layers.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \

@@ -89,7 +89,7 @@ foreach step $::env(ECO_STEPS) {
       pad_early_clock_groups core_clk $::env(ECO_SKEW_WINDOW) $::env(DELAY_BUFFER_PS) $::env(ECO_SKEW_LIMIT)
     }
     clock_split {
-      split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW_PS) $::env(CLOCK_SPLIT_MAX_NETS)
+      split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW_PS) $::env(CLOCK_SPLIT_MAX_NETS) $::env(CLOCK_SPLIT_PORT_PS)
     }
     design { repair_design }
     setup {

@@ -138,6 +138,14 @@ ECO_MEND_MARGIN       := 2
 # own part of the slew is the same at both, so 75 ps lies between the two.
 CLOCK_SPLIT_SLEW_PS   := 75
 CLOCK_SPLIT_MAX_NETS  := 40
+# The step also splits the core_clk nets of port registers that arrive more than
+# CLOCK_SPLIT_PORT_PS after the mean arrival of all port registers at SS (the sign-off holds
+# each within 50 ps of it, 5% of the period). On the routed frozen RTL the egress output
+# registers, on clock-gate leaf nets, stood up to 62.4 ps after it, against at most 14.0 ps
+# on the tree stage's estimate; 35 ps leaves room for the split's own change of the mean.
+# 0 turns this part off. A probe on placement estimates (runs/repair_steps.rst) split the
+# 14 nets past 8 ps and took 2 to 8 ps off their registers.
+CLOCK_SPLIT_PORT_PS   := 35
 ECO_MEND_SETUP_FLOOR  := 120
 MEND_CELLS            := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 ECO_SKEW_WINDOW       := 30

@@ -64,9 +64,12 @@ utl::report "clock_root rule on [llength [concat $roots $root_nets]] nets"
 # 24 sinks, about 5.3 kohm in all (3.8 kohm of wire), and 72 ps against 12 ps estimated. A
 # double width halves the wire's part; the estimate counts it as well. Leaf nets keep the
 # default rule: the slow ones there were detours on crowded M2 and M3, which double spacing
-# would crowd further.
+# would crowd further. Only where detailed routing keeps the rule (ROUTE_CLOCK_NDR 1), so
+# that the tree is balanced on the widths that will be routed: at double width the router
+# left Rect Only violations on M4 and M5 of these nets that it did not clear
+# (flow/settings.mk).
 set inner_nets {}
-foreach region $regions {
+foreach region [expr {$::env(ROUTE_CLOCK_NDR) ? $regions : {}}] {
   lassign [tree core_clk_$region] buffers leaves
   foreach net [concat [list [$block findNet core_clk_$region]] [lmap buffer $buffers {[$buffer getFirstOutput] getNet}]] {
     if {$net ni $leaves && [$net getNonDefaultRule] eq "NULL"} {

@@ -7,9 +7,10 @@ the repair rounds had judged with no wire on their new nets; 9 hold endpoints
 at FF (-9.6 ps) that ``repair_timing -hold`` left (RSZ-0064); two hold-cell
 nets without guides, which the repair routing left open; and the ``core_clk``
 skew from a few slow elbow level-2 nets and clock-gate leaf nets. This record
-covers the changes made for them (commits c9a2560 to the commit of this
-record), the probes that exercised them, and a new build from synthesis with
-them, which had reached detailed routing when this record was written.
+covers the changes made for them (commits c9a2560 to ef3ca58), the probes
+that exercised them, a fourth build from synthesis with them, which had
+reached detailed routing when its session ended, and a fifth build on the
+next machine (sections "Fifth build" and after).
 
 Changes
 -------
@@ -122,6 +123,79 @@ Whether the rule on the inner nets makes the routed elbow faster, and what
 the new repair steps do on this block, are not known: that needs the routed
 database and its extraction (``clock_compare.tcl``, then the repair rounds'
 logs), which this session did not reach.
+
+Fifth build
+-----------
+
+The machine was new again and as fast as the one of routed_repair.rst:
+``make place THREADS=14``, then ``make final THREADS=14`` from a script
+outside the repository, on the flow of ef3ca58. Stage times from the log
+files' dates: synthesis 5 min, floorplan and grid 2, placement 33, tree 26,
+global routing 26. Every figure up to global routing equals the fourth
+build's to the last digit (placement ``worst slack max -46.77``; 5,994 hold
+buffers after the tree, hold +15.7 ps at SS and +4.2 ps at FF; 2,138,596 um
+of global route, setup +19.7 ps after repair, hold +5.1 ps at SS).
+
+Detailed routing with the rule on the inner nets (``ROUTE_CLOCK_NDR := 1``,
+40 nets in all) started at 16:18 and did not converge: 93,680 violations
+after the first iteration (as in the fourth build), then
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 387.    (10th iteration)
+   [INFO DRT-0199]   Number of violations = 377.    (11th iteration)
+   Viol/Layer          M2     M3     M4     V4     M5
+   CutSpcTbl            0      0      0      1      0
+   Metal Spacing        0      1     17      0      3
+   Rect Only           36      6    154      0    159
+
+and the 12th started at 377. The router's report of the 10th iteration
+(``reports/6_2_route_drc.rpt-10.rpt``) has 387 markers: 362 Rect Only, 23
+Metal Spacing, 2 cut spacing; 386 of them name a clock net, most of them the
+nets with the rule (``clknet_2_2__leaf_core_clk_elbow`` 43,
+``clknet_2_3__leaf_core_clk_elbow`` 38, ``clknet_1_1__leaf_core_clk_inner``
+33, ``clknet_3_0_0_core_clk_upper`` 28, and the lane and APB clock roots a
+few each), one a signal net beside the supply. The earlier builds routed
+clean with the rule taken off in detailed routing. So the run was stopped
+after 1 h 58 min, ``ROUTE_CLOCK_NDR := 0`` again (1254439), and detailed
+routing started again from the same global route at 18:18. The tree stage
+now puts the rule on the inner nets only where detailed routing keeps it
+(3bca183), so that the tree is balanced on the wire widths that are routed;
+this build's tree still carries the rule on them (it was built before), and
+its routing takes it off, as for the root nets in the earlier builds.
+
+Port registers on the tree estimate
+-----------------------------------
+
+The sign-off's port skew item holds every ``core_clk`` register on a port
+path within 50 ps of their mean arrival; the routed frozen RTL missed it by
+12.4 ps at the egress output registers (record freeze_signoff.rst). A
+session script (not kept) found the registers on port paths in mode
+``func`` (``get_fanout -from [all_inputs -no_clocks] -endpoints_only``,
+``get_fanin -to [all_outputs] -startpoints_only``; 629 of them, the sign-off
+counted 626 on the frozen RTL) and read their clock arrivals at SS on this
+build's ``5_cts.odb`` with placement parasitics: mean 308.2 ps, range 294.7
+to 322.4 ps, none more than 14.0 ps from the mean. The late end there is
+the flit checker's transmit-side registers on cluster buffers
+(``core_clk_leaf99`` to ``core_clk_leaf113``, ``core_clk_leaf230`` and
+``leaf231``), the early end the egress output registers on clones of
+``u_pool_manager/u_egress/u_output_gate`` (up to 13.4 ps early). So the
+62.4 ps of the routed frozen RTL comes from routing, as the clock-gate leaf
+nets of routed_repair.rst did, not from the tree's balance.
+
+The step ``clock_split`` now also splits the ``core_clk`` nets of port
+registers that arrive more than ``CLOCK_SPLIT_PORT_PS`` (35 ps) after the
+port registers' mean (6673651); the split itself is the one used for slow
+nets. A probe of the step on this build's ``6_1_grt.odb`` with placement
+parasitics and a window of 8 ps (session script, one thread, 2 minutes)
+split 14 nets (no net had a pin over 75 ps of slew; worst 58.6 ps) and took
+2 to 8 ps off their registers' arrivals (for example
+``u_pool_manager/u_egress/output_clk_clone33`` from 9.7 to 5.0 ps after the
+mean, ``u_flit_checker/recheck_clock_clone13`` from 14.0 to 6.2 ps); the
+worst port register went from 14.0 to 13.3 ps after the mean (another net's
+register). What the split gives on routed nets, where the slow ones are
+detours, is not known: the step has not run on a routed database of this
+block.
 
 CI rehearsal
 ------------

@@ -58,15 +58,18 @@ balanced on. Lane clocks, the SLVT share (30.1%) and the Gray buses (281.4 ps,
 Since that build, the repair rounds give the nets they create a wire load
 model fitted to the routed hold-buffer nets, mend the hold endpoints that
 hold repair leaves with one hold buffer each, split clock nets whose
-register pins see too much slew, and the repair routing gives guides to any
-net without them; the tree stage puts the clock root rule on the inner nets
-of the `core_clk` region trees too. These steps ran on a routed probe block
-of 14,349 cells (repair routing clean in 20 minutes), not yet on this block.
-A fourth build from synthesis with them reached detailed routing on a slower
-machine (global routing without overflow, +19.7 ps setup, +5.1 ps hold at SS
-on placement parasitics), but its routing had not ended when this was
-written, so none of the figures above comes from it
-([record](runs/repair_steps.rst)).
+register pins see too much slew or whose port registers arrive late, and the
+repair routing gives guides to any net without them. These steps ran on a
+routed probe block of 14,349 cells (repair routing clean in 20 minutes). Two
+builds from synthesis with them followed, both stopped short of a final
+database by the end of their sessions. The second (fifth in all) repeated
+the first's figures to the last digit through global routing (no overflow,
++19.7 ps setup, +5.1 ps hold at SS on placement parasitics); with the clock
+root rule on the inner nets of the `core_clk` region trees, its detailed
+routing stuck at 377 violations, nearly all Rect Only on those nets, so the
+rule is off in detailed routing again and the tree stage puts it on the
+inner nets only where routing keeps it ([record](runs/repair_steps.rst)).
+None of the sign-off figures above comes from these builds.
 
 ## Targets and results
 
@@ -135,7 +138,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
 | `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
-| `make eco` | repair on the routed database in each mode at SS and FF (clock nets with too much slew split, electrical limits, setup by threshold swaps only, hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again |
+| `make eco` | repair on the routed database in each mode at SS and FF (clock nets with too much slew or late port registers split, electrical limits, setup by threshold swaps only, hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
 | `make gray-report` | delay and bit skew of the eight Gray buses at SS, TT and FF |
@@ -234,12 +237,21 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   elbow region, routed among the SRAMs with about half a via per micron, and
   clock-gate leaf nets routed on M2 and M3 (OpenROAD holds only non-leaf
   clock nets to the clock layers) came up to 60 ps slower
-  ([record](runs/routed_repair.rst)). The tree stage now puts the clock root
-  rule (double width and spacing) on the 20 inner nets of the region trees,
-  and the functional repair round splits clock nets over 75 ps of pin slew
-  at SS; whether either helps routed is not yet known
-  ([record](runs/repair_steps.rst)). Nothing in the flow balances the tree
-  on routed parasitics.
+  ([record](runs/routed_repair.rst)). The clock root rule (double width and
+  spacing) on the 20 inner nets of the region trees, meant for the elbow
+  nets, left Rect Only violations on M4 and M5 that detailed routing did not
+  clear, so it is off ([record](runs/repair_steps.rst)). The functional
+  repair round splits clock nets over 75 ps of pin slew at SS; whether that
+  helps routed is not yet known. Nothing in the flow balances the tree on
+  routed parasitics.
+- The port registers of `core_clk` stood up to 62.4 ps from their mean
+  arrival at SS on the routed frozen RTL (at most 50 ps). On the tree
+  stage's placement estimate they lie within 14.0 ps of it, so the miss
+  comes from routing. The functional repair round now splits the clock nets
+  of port registers more than 35 ps late (`CLOCK_SPLIT_PORT_PS`); on
+  placement estimates a split took 2 to 8 ps off its registers, and the step
+  has not yet run on a routed database of this block
+  ([record](runs/repair_steps.rst)).
 - Global routing repairs at SS alone, since setup repair with both corners
   loaded was too slow on this block. Its changes left hold at FF at
   -11.4 ps (TNS -0.09 ns, placement parasitics, read in a session of its
@@ -261,8 +273,9 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   that pace ([record](runs/repair_steps.rst)). Why it needs about twice the memory and 1.5 times the
   processor time of the first pass's netlist was not found; the clock root
   rule is not the cause, since a run without it (`ROUTE_CLOCK_NDR := 0`)
-  grew at the same pace. The rule is on again (`ROUTE_CLOCK_NDR := 1`) for
-  the inner nets of the region trees.
+  grew at the same pace. With the rule on the inner nets of the region
+  trees as well (`ROUTE_CLOCK_NDR := 1`), routing did not converge (above),
+  so it is off again.
 - Setup after the clock tree reads about -350 ps before repair, most of it at
   clock-gate clone enables, whose clock arrives one cluster stage ahead of
   their registers. The bounded repair closes it, at the cost of buffers.

@@ -158,7 +158,23 @@ nets with the rule (``clknet_2_2__leaf_core_clk_elbow`` 43,
 few each), one a signal net beside the supply. The earlier builds routed
 clean with the rule taken off in detailed routing. So the run was stopped
 after 1 h 58 min, ``ROUTE_CLOCK_NDR := 0`` again (1254439), and detailed
-routing started again from the same global route at 18:18. The tree stage
+routing started again from the same global route at 18:18. It ended clean
+after 1 h 30 min (DRT-0267), with 1,793,758 um of wire, 2,228,458 vias, no
+router or antenna violation, and a peak of 46.8 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1793758 um.
+   [INFO DRT-0267] cpu time = 17:49:44, elapsed time = 01:30:27, memory = 38000.72 (MB), peak = 46808.09 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The session's script that then moved the build onto the later flow commits
+(the port split below) stopped make while the router's process had ended
+but make had not yet taken its exit, and make deleted ``6_2_route.odb`` as
+the target of an interrupted recipe (``make: *** Deleting file``). The
+routing was started again at 19:55 (``make final THREADS=14 -o
+build/massif_tlrx/5_cts.odb``, so that the tree of this build stands). The tree stage
 now puts the rule on the inner nets only where detailed routing keeps it
 (3bca183), so that the tree is balanced on the wire widths that are routed;
 this build's tree still carries the rule on them (it was built before), and

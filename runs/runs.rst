@@ -45,6 +45,9 @@ repair func, 18dca22       repair       -38.2      -0.99     23.8    n/a       n
 repair shift, 18dca22      repair       +109.9     0         26.6    n/a       n/a    87,569 core  routed_repair.rst
 clock tree, fourth c9a2560 clock tree   -12.5      -0.24     15.7    n/a       n/a    87,569 core  repair_steps.rst
 global route, 4th c9a2560  global rte   +19.7      0         5.1     0         n/a    87,569 core  repair_steps.rst
+global route, 5th ef3ca58  global rte   +19.7      0         5.1     0         n/a    87,569 core  repair_steps.rst
+route, fifth, rule on      routed       n/a        n/a       n/a     0         377    87,569 core  repair_steps.rst
+route, fifth 1254439       routed       n/a        n/a       n/a     0         0      87,569 core  repair_steps.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -76,3 +79,9 @@ rule on the inner nets of the region trees (placement repeated -46.77 ps).
 Its clock tree row gives setup and hold at SS after the tree's hold repair
 (FF hold +4.2 ps); its detailed routing had not ended when the session's
 records were written.
+The rows "fifth" are a fifth build from synthesis on the flow of ef3ca58
+(placement -46.77 ps and the tree's figures as in the fourth). Its first
+routing, with the rule kept on the clock nets, was stopped at 377 violations
+in its 12th iteration (the DRC column counts them); the second, with the
+rule taken off (1254439), ended clean. Their timing is read in the repair
+stage.

@@ -102,17 +102,62 @@ split 28 nets. The mend left six endpoints under its margin, the worst
 ``u_unpacker/decoded_base_bad_q[6]`` at -15.6 ps hold, where setup has
 -14.8 ps. The round added 7,171 cells and left 6,878 nets to route.
 
-The shift round and the repair routing of every net were running when this
-record was written, so there is no final database of the mended RTL, no
-sign-off run on it and no routed figure after repair.
+The shift round found hold at -43.5 ps SS and -77.0 ps FF on the scan
+paths and ended at +29.1 ps SS and +8.0 ps FF with 33 cells (setup +293.7 ps
+at SS in shift).
 
-Not measured
+Second build
 ------------
 
-The clock and Gray reports on the routed database were tried with a SPEF
-written by the kit's extraction straight from ``6_2_route.odb``. Both
-stopped, as they must on a SPEF that does not match, with STA-1652 on clock
-leaf pins (``rx3_clk_leaf29:14 not found``): the repair stage renames cells
-before it extracts, and this extraction did not, so no routed clock or Gray
-figure of the mended RTL exists. The hand-off views were not written, since
-they need the final database.
+The first build's later stages ended with its session, so the block was built
+again from synthesis on a new machine (``make final`` at 1ffb7e5, whose RTL
+and layout stages equal 405ff1e's: the commits between add reports and views
+and move repair code into ``cut_rc.tcl`` unchanged): twelve threads up to
+global routing, then make was stopped as detailed routing began and started
+again with fourteen threads, since nothing else ran beside routing. Every
+figure through the repair rounds equals the first build's to the last digit:
+placement -70.42 ps (TNS -29.8 ns), tree -93.9 ps, global route -34.1 ps and
+2,103,135 um, and detailed routing's iterations (89,916, then 22,983, 20,122,
+1,094, 90, 28, 12, 12, 11, 0) and wire (1,757,072 um), so the router gave the
+same result on fourteen threads as on twelve. Stage times: synthesis 6 min,
+floorplan and grid 4, placement 45, tree 34, global routing 37, detailed routing 1 h 44 min
+(11:24 to 13:08, peak 46.8 GB with up to 11 GB in swap), functional repair
+round 11, shift round 6. The function checks ran beside it on the same commit
+(``signoff run --only lock,design,bench,coverage,mutants``, three cores):
+bench 20 of 20, coverage 100% of lines and 99.7% of branches, mutants 29 of
+30 and 20 of 20, the survivor again survivor 6.
+
+Routed clocks and Gray buses, before repair
+-------------------------------------------
+
+``make clock-report`` and ``make gray-report`` ran on ``6_2_route.odb`` with
+its cells renamed as the repair stage renames them (``rename_cells_like_nets``
+of ``flow/rename_cells.tcl``, written to a scratch database) and with the
+repair stage's own extraction of that database
+(``objects/6_3_eco_func.spef``, the kit's one extraction corner, read at each
+corner). The clock report (ps):
+
+.. code-block:: text
+
+   corner clock      sinks     min    mean     max   skew
+   SS     core_clk   23233   269.5   320.1   443.6  174.1
+   SS     rx0_clk      467   103.1   118.8   158.5   55.3
+   SS     rx1_clk      467    98.0   113.8   143.6   45.5
+   SS     rx2_clk      467    98.4   110.4   144.8   46.4
+   SS     rx3_clk      467    99.1   114.6   133.6   34.5
+   SS     apb_clk       91    68.4    71.7    76.4    8.0
+   TT     core_clk   23233   206.7   255.7   376.9  170.2
+   FF     core_clk   23233   173.2   222.4   345.1  171.9
+   SLVT 30.0% of the cells
+   FAIL core_clk at SS: insertion 443.6 ps, over 350 ps
+   FAIL core_clk at SS: skew 174.1 ps, over 80 ps
+   FAIL rx0_clk at SS: insertion 158.5 ps, over 150 ps
+
+The lane clocks' skew is 34.5 to 55.3 ps at SS, within LANE_SKEW_PS (80);
+rx0_clk's insertion misses its 150 ps by 8.5 ps. On the tree database the
+same report read core_clk 264.9 to 314.7 ps (skew 49.8 ps) and lanes at most
+142.5 ps: routing adds up to 129 ps to the latest core_clk sinks.
+
+The Gray report passes at every corner. At SS the worst delay is 277.4 ps
+(rptr0 bit 6) and the worst skew with the clock arrivals 82.6 ps (rptr0;
+89.1 ps of data-only spread on rptr3), against 600 and 150 ps.

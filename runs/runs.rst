@@ -93,3 +93,5 @@ rule taken off (1254439), ended clean. Their timing is read in the repair
 stage.
 The rows "mended" are the build of the mended RTL at 405ff1e (mended_build.rst);
 its routed row gives the repair round's extracted figures before any change.
+A second build of the same RTL and layout stages at 1ffb7e5 repeated every
+figure of these rows to the last digit.

@@ -28,12 +28,15 @@ of 20 mutants are caught (`make function` at 40b5597), and the long run with
 the lanes 600 ppm fast passes (`make bench-long`,
 [record](runs/bench_mends.rst)).
 
-The mended RTL has no final database yet. Its first build from synthesis
-(`make final THREADS=12`) routed clean (1,757,072 um, no router or antenna
-violation) and its functional repair round ended at an estimated setup of
--78.6 ps at SS (TNS -4.41 ns) and hold of +17.8 ps at SS and -15.6 ps at FF
-(6 endpoints); its shift round, repair routing and final stage had not ended
-when this file was written ([record](runs/mended_build.rst)).
+The mended RTL has no sign-off run yet. Its build from synthesis (`make
+final`, run twice on new machines with the same figures) routed clean
+(1,757,072 um, no router or antenna violation); before repair the routed
+`core_clk` reached 443.6 ps with 174.1 ps of skew at SS (caps 350 and 80),
+`rx0_clk` 158.5 ps (cap 150), the lane clocks' skew stayed within 55.3 ps
+(cap 80) and the Gray buses passed (277.4 ps, 82.6 ps skew). Its repair
+rounds ended at an estimated setup of -78.6 ps at SS in func (TNS -4.41 ns)
+and hold of +17.8 ps at SS and -15.6 ps at FF (6 endpoints)
+([record](runs/mended_build.rst)).
 
 The sign-off figures below are of earlier builds of the frozen RTL. The last
 whole run (flow of 13a2f9b, [record](runs/freeze_signoff.rst)) gave SIGNOFF
@@ -64,7 +67,7 @@ checks drawn from them. The figures below are marked as such.
 |---|---|---|---|
 | latency, one header-only TLP, last lane word read to header on AXI | 13 cycles | 8 cycles | bench `+test=latency`, `make function` at 40b5597 (mended RTL) |
 | sustained rate | 8.0 cycles per flit | 8.000 | bench `+test=workload`, same run |
-| bench runs | all pass | 20 of 20 items | same run |
+| bench runs | all pass | 20 of 20 items | same run; repeated at 1ffb7e5 by `signoff run --only lock,design,bench,coverage,mutants` with the same figures |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same run; the survivor is survivor 6 of [this record](runs/mutants.rst) |
 | coverage | 90% lines and branches | 100% lines, 99.7% branches | same run |
 | lanes 600 ppm fast, one SKP word every 256 flits | no Nak, rate kept | no Nak over 599 us, 7.995 cycles per flit | `make bench-long` on the mended RTL, [record](runs/bench_mends.rst) |
@@ -76,6 +79,8 @@ checks drawn from them. The figures below are marked as such.
 | setup and hold at SS, global route, func | 0, 0 | -34.1 ps, TNS -0.28 ns on the global route's parasitics, +6.1 ps hold on placement parasitics (estimates), no overflow, 2,103,135 um | same build, global routing stage, [record](runs/mended_build.rst) |
 | clock insertion and skew after the tree, SS | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 264.9 to 314.7 ps, skew 49.8 ps; lanes at most 142.5 ps, skew 22.4 to 36.3 ps (placement parasitics) | `make clock-report` on the same build's tree database, [record](runs/report_checks.rst) |
 | Gray buses after the tree | 600 ps, 150 ps | 297.8 ps, 94.9 ps at SS, skew with the clock arrivals (placement parasitics) | `make gray-report` on the same database, [record](runs/report_checks.rst) |
+| clock insertion and skew at SS, routed mended RTL before repair | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 269.5 to 443.6 ps, skew 174.1 ps (missed); rx0_clk 158.5 ps (missed), other lanes at most 144.8 ps; lane skew 34.5 to 55.3 ps; SLVT 30.0% | `make clock-report` on the routed database with the repair stage's extraction, second build, [record](runs/mended_build.rst) |
+| Gray buses, routed mended RTL before repair | 600 ps, 150 ps | 277.4 ps, 82.6 ps at SS, skew with the clock arrivals | `make gray-report`, same database and extraction |
 | clock insertion and skew at SS, routed frozen RTL | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 382.9 ps max, 124.0 ps skew (missed); lanes 127.6 to 135.0 ps max, skew 30.1 to 33.4 ps; SLVT 31.84% | `make clock-report` on the clean build's final database with the sign-off SPEFs, [record](runs/freeze_signoff.rst) |
 | Gray buses, delay and bit skew | 600 ps, 150 ps | 278.3 ps, 72.9 ps at SS on the routed frozen RTL, skew of the data arrivals alone | `make gray-report` on the clean build with the sign-off SPEFs, [record](runs/freeze_signoff.rst) |
 | scan shift through every chain | all pass | 16 of 16 on the routed frozen RTL (4,284 shift cycles, longest chain 2,110 flops) | `make scan-sim` on the clean build's final database, [record](runs/freeze_signoff.rst) |

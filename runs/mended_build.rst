@@ -161,3 +161,78 @@ same report read core_clk 264.9 to 314.7 ps (skew 49.8 ps) and lanes at most
 The Gray report passes at every corner. At SS the worst delay is 277.4 ps
 (rptr0 bit 6) and the worst skew with the clock arrivals 82.6 ps (rptr0;
 89.1 ps of data-only spread on rptr3), against 600 and 150 ps.
+
+Repair routing and final database
+---------------------------------
+
+The repair routing of every net (``6_5_eco_route``, 14 threads) ran from 13:25
+to 15:01 and ended clean (91,555 violations after the first iteration, then
+23,435, 20,294, 1,381, 122, 3, 2, 2, 0). The opens stage found no signal net
+without a wire, and the final stage wrote ``6_final.odb`` and the GDS at
+15:06. Its own report (SS only, the router's extraction rules): setup
+-140.79 ps, hold -65.14 ps.
+
+Sign-off runs on the final database
+-----------------------------------
+
+Three partial runs on the same commit, since a whole run does not end within
+a session (its ``routing`` check alone took 12,557 s on the frozen RTL):
+the function run above; a layout and logic run (``--only lock,size,equiv,
+structure,crossings,frozen,placement,macros,grid,antenna,power,ir,lvs,
+gatesim,goals,rebuilt,levels,faults``, 4 cores, 15:06 to 15:39); and a timing
+run (``--only lock,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions,drc,rtl``, 10 cores, from 15:06). ``routing`` and
+``record`` ran in none of them.
+
+Layout and logic run: lock, size (129,470 cells without buffers and ties,
+at most 150,000), equiv, structure, crossings, placement, macros, grid, power
+(212.1 mW at SS on the workload), IR drop (2.23% VDD, 1.93% VSS, at most 3%),
+LVS and gatesim (24 of 24) pass; frozen, antenna, rebuilt, levels and faults
+have nothing to judge. ``goals`` could not judge its two goals in this run,
+since their figures (cycles per flit and latency) come from the bench check,
+which ran in the function run (8.0 cycles per flit, 8 cycles): the split of
+the checks, not the design, left it undecided.
+
+Timing run: corners and drc (3 of 3) pass. rtl passes every item but one:
+the pending row ``rtl:registers`` has nothing left under it, since the
+register names now match the RTL, so the row is removed (185 of 78,894
+compare points rest on 20,000 random cycles). parasitics passes every item,
+so its row (two nets without a wire on the frozen RTL) is removed too.
+slack fails 9 of 48 items, electrical 7 of 13 (ps, worst endpoint):
+
+=========================  =========================================================
+item                       result
+=========================  =========================================================
+setup/func/SS              -261.8, 432 of 54,665 endpoints, 30.19 ns in all
+setup/func/TT              -50.1, 42 endpoints, 1.146 ns in all
+output_setup/func/SS       -137.3, 59 of 689 outputs
+hold, both modes, SS       -15.8, 1 endpoint (``scan_in[9]`` to
+                           ``g_block_queue[1].u_block_queue/entry_data[431]`` SI)
+hold, both modes, TT       -18.8, 2 endpoints, same path
+hold, both modes, FF       -25.4, 94 endpoints, 0.622 ns in all, same path
+slew, both modes, SS       17 pins over 0.32 ns, worst 0.388 ns
+slew, both modes, TT, FF   6 pins, worst 0.387 ns (TT) and 0.395 ns (FF)
+port_buffers               ``scan_in[12]`` meets logic with no buffer
+=========================  =========================================================
+
+The other 39 slack items and 6 electrical items pass. The worst slew pins at every corner
+are the inputs of the leaf buffers ``clkbuf_leaf_11`` to ``clkbuf_leaf_16``
+of ``core_clk_inner``.
+
+Setup in func at SS fails by 261.8 ps (432 of 54,665 endpoints, 30.19 ns in
+all), at TT by 50.1 ps (42 endpoints); the output budget in func at SS by
+137.3 ps (59 of 689 outputs, worst ``m_axis_tuser[240]`` from
+``u_pool_manager/u_egress/tuser_n[240]``). The worst setup paths run from
+the input ``m_axis_tready`` (500 ps after the clock at the port registers)
+through two hold cells, ``hold36772`` and
+``u_pool_manager/u_egress/hold36773`` (HB4xp67, 127 and 147 ps at SS in an
+own ``report_checks`` session on the same SPEF, which read -374.1 ps there;
+why it differs from the sign-off's figure was not examined), to the enables of the egress skid-tail clock-gate
+clones. Those two cells are in
+``6_4_eco_shift.odb`` and not in ``6_3_eco_func.odb``: the shift round
+repaired hold in mode shift on a path that mode func also times, and judged
+setup in mode shift only, where it has 4 ns. The functional round's own
+estimate of that path was within its -78.6 ps. The cause is the repair
+stage, not routing: the sinks of ``core_clk`` moved by -30.5 to +17.7 ps
+between the routed and the final database (median -1.7 ps, 121 of 23,253
+by more than 10 ps; per-sink arrivals at SS from both databases' SPEF).

@@ -203,9 +203,6 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   registers, and give nets without guides guides before the repair routing;
   stage `6_6_opens` routes any net still left open. These steps have run on
   the probe block only ([record](runs/repair_steps.rst)).
-- Synthesis maps arrays to registers one word per element, so the register
-  names match the RTL's. The sign-off's rtl check has not been run on a
-  database with that change ([record](runs/eco.rst)).
 - On routed parasitics `core_clk` misses its caps at SS (263.8 to 433.9 ps,
   170.1 ps of skew on the frozen RTL's repaired database) although the tree
   stage's estimate spreads about 50 ps: a few long level-2 nets of the elbow
@@ -230,10 +227,12 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   up only on idle flits and SKP cycles. Each overflow costs a replay, not
   data. The `ppm_long` case therefore uses TLPs of at least 4 DW
   ([record](runs/bench_mends.rst)).
-- `make views` has run on the kit's gcd example only. The kit's extraction
-  rules hold one process corner, so its three SPEF files are the same
-  extraction, and the abstract LEF has not been checked against the L
-  outline ([record](runs/report_checks.rst)).
+- `make views` ran on the mended RTL's final database in 17 minutes (second
+  build of [this record](runs/mended_build.rst)): an abstract LEF of 300.24
+  by 300.24 um with 1,037 pins, a Liberty model per corner, SPEF, netlist,
+  GDS and SDC. The kit's extraction rules hold one process corner, so the
+  three SPEF files are one extraction, and the abstract LEF has not been
+  checked against the L outline.
 - `scan_en` and `test_mode` are held by case analysis in both modes, and
   `buffer_ports` skips such inputs, so they get their buffer trees at global
   routing instead of a port buffer. The output ports get their buffers at

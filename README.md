@@ -13,7 +13,7 @@ which sits in the notch of the block's L-shaped outline.
 
 The picture shows the signal wiring of the latest build's final database
 (`make picture ROUTING=1 PICTURE_DB=build/massif_tlrx/6_final.odb PICTURE_PNG=doc/routed.png`
-on the build of [this record](runs/routed_repair.rst)), one colour for
+on the second build of [this record](runs/mended_build.rst)), one colour for
 each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 
@@ -28,33 +28,32 @@ of 20 mutants are caught (`make function` at 40b5597), and the long run with
 the lanes 600 ppm fast passes (`make bench-long`,
 [record](runs/bench_mends.rst)).
 
-The mended RTL has no sign-off run yet. Its build from synthesis (`make
-final`, run twice on new machines with the same figures) routed clean
-(1,757,072 um, no router or antenna violation); before repair the routed
+The mended RTL's build from synthesis (`make final`, run twice on new
+machines with the same figures, [record](runs/mended_build.rst)) has a
+final database and GDS. Its sign-off ran in three partial runs on one commit
+(`signoff run --only`), since a whole run does not end within a working
+session; the `routing` check (12,557 s on the frozen RTL) and `record` ran in
+none of them, so there is no verdict of a whole run:
+
+- pass: lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, power (212.1 mW), IR drop (2.23% VDD,
+  1.93% VSS), DRC, LVS, gatesim, corners and parasitics; frozen, antenna,
+  rebuilt, levels and faults have nothing to judge; `goals` was left
+  undecided by the split, since its figures come from the bench check of
+  another run (8.0 cycles per flit and 8 cycles there).
+- fail, each in `signoff/pending` with its figures: setup in func at SS
+  (-261.8 ps, 432 endpoints) and TT (-50.1 ps), the output budget in func at
+  SS (-137.3 ps at `m_axis_tuser[240]`), hold in both modes at every corner
+  (worst -25.4 ps at FF, 94 endpoints), slew over 0.32 ns at the leaf buffers
+  of `core_clk_inner` at every corner (worst 0.395 ns), and one scan input
+  without a port buffer.
+
+The worst setup paths run from `m_axis_tready` through two hold cells that
+the shift repair round inserted while it judged setup in mode shift only;
+the functional round had estimated -78.6 ps. Before repair, the routed
 `core_clk` reached 443.6 ps with 174.1 ps of skew at SS (caps 350 and 80),
 `rx0_clk` 158.5 ps (cap 150), the lane clocks' skew stayed within 55.3 ps
-(cap 80) and the Gray buses passed (277.4 ps, 82.6 ps skew). Its repair
-rounds ended at an estimated setup of -78.6 ps at SS in func (TNS -4.41 ns)
-and hold of +17.8 ps at SS and -15.6 ps at FF (6 endpoints)
-([record](runs/mended_build.rst)).
-
-The sign-off figures below are of earlier builds of the frozen RTL. The last
-whole run (flow of 13a2f9b, [record](runs/freeze_signoff.rst)) gave SIGNOFF
-FAIL: 23 checks pass, the clocks check fails (port register skew 62.4 ps
-against 50 ps, clock pin slew at TT 127.9 ps against 60 ps), and rtl, drc,
-slack and electrical are open. A partial run (`signoff run --only`) on the
-repaired database of a later flow ([record](runs/routed_repair.rst)) found no
-DRC sliver and no capacitance, output-port or removal miss, 14 slew pins at
-SS, hold at FF of -9.6 ps at 9 endpoints, setup at SS of -104.2 ps at 260
-endpoints, two hold-cell nets without a wire, and `core_clk` at 263.8 to
-433.9 ps with 170.1 ps of skew at SS (caps 350 and 80 ps). Each miss stands
-in `signoff/pending` and under Open items. The repair stage has changed since
-that run: the nets it creates get a wire load model fitted to routed
-hold-buffer nets, hold endpoints that repair leaves get one hold buffer
-each, clock nets with too much pin slew or late port registers are split,
-and nets left without guides get them before the repair routing
-([record](runs/repair_steps.rst)). The mended RTL's build is the first to
-take these steps to a routed database of this block.
+(cap 80) and the Gray buses passed (277.4 ps, 82.6 ps skew).
 
 The SRAM macros have a typical timing view only, which the flow uses at every
 corner. Every setup, hold and slew figure at SS and FF in this file is
@@ -81,22 +80,15 @@ checks drawn from them. The figures below are marked as such.
 | Gray buses after the tree | 600 ps, 150 ps | 297.8 ps, 94.9 ps at SS, skew with the clock arrivals (placement parasitics) | `make gray-report` on the same database, [record](runs/report_checks.rst) |
 | clock insertion and skew at SS, routed mended RTL before repair | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 269.5 to 443.6 ps, skew 174.1 ps (missed); rx0_clk 158.5 ps (missed), other lanes at most 144.8 ps; lane skew 34.5 to 55.3 ps; SLVT 30.0% | `make clock-report` on the routed database with the repair stage's extraction, second build, [record](runs/mended_build.rst) |
 | Gray buses, routed mended RTL before repair | 600 ps, 150 ps | 277.4 ps, 82.6 ps at SS, skew with the clock arrivals | `make gray-report`, same database and extraction |
-| clock insertion and skew at SS, routed frozen RTL | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 382.9 ps max, 124.0 ps skew (missed); lanes 127.6 to 135.0 ps max, skew 30.1 to 33.4 ps; SLVT 31.84% | `make clock-report` on the clean build's final database with the sign-off SPEFs, [record](runs/freeze_signoff.rst) |
-| Gray buses, delay and bit skew | 600 ps, 150 ps | 278.3 ps, 72.9 ps at SS on the routed frozen RTL, skew of the data arrivals alone | `make gray-report` on the clean build with the sign-off SPEFs, [record](runs/freeze_signoff.rst) |
-| scan shift through every chain | all pass | 16 of 16 on the routed frozen RTL (4,284 shift cycles, longest chain 2,110 flops) | `make scan-sim` on the clean build's final database, [record](runs/freeze_signoff.rst) |
-| setup at SS, routed | WNS 0 | func -78.1 ps, shift -39.4 ps, estimates | `make signoff` on the clean build, [record](runs/freeze_signoff.rst) |
-| hold at SS and FF, routed | 0 | SS -24.3 ps, FF -78.5 ps in both modes, estimates | same run |
-| static IR drop at SS | 3% per rail | 2.17% VDD, 1.93% VSS at 212 mW on the clean build | `signoff run --only ir,power,routing` on the clean build, [record](runs/eco.rst) |
-| DRC | no class beyond a stock block's | router 0 violations; deck: 28 V7.AUX.1 slivers at the grid's M7 to M8 vias (193 of 961 windows) | same run |
-| LVS | pass | pass | same run |
-| setup at SS, repaired database | WNS 0 | func -104.2 ps (260 endpoints, TNS -4.42 ns); shift +49.2 ps; estimates | `signoff run --only lock,parasitics,slack,clocks,electrical,drc` on the build of [this record](runs/routed_repair.rst) |
-| hold at SS and FF, repaired database | 0 | SS +18.3 ps, FF -9.6 ps (9 endpoints) in both modes, estimates | same run |
-| slew, capacitance, port buffers, repaired database | none over | 14 slew pins at SS (worst 0.366 ns against 0.32, estimates); capacitance and port buffers pass | same run |
-| DRC, repaired database | no class beyond a stock block's | deck: no V7.AUX.1 sliver, drc's items pass (193 of 961 windows) | same run |
-| clock insertion and skew at SS, repaired database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 433.9 ps max, 170.1 ps skew (missed); lanes at most 143.5 ps, skew at most 44.2 ps; SLVT 30.1% | `make clock-report` with that run's SPEFs, same record |
-| Gray buses, repaired database | 600 ps, 150 ps | 281.4 ps, 96.6 ps at SS, skew of the data arrivals alone | `make gray-report` with that run's SPEFs, same record |
+| setup, routed, func | WNS 0 | SS -261.8 ps (432 endpoints, 30.19 ns in all), TT -50.1 ps (42), FF +61.9 ps; output budget at SS -137.3 ps (59 of 689 outputs); estimates | partial sign-off runs on the mended RTL's final database, [record](runs/mended_build.rst) |
+| setup, routed, shift | WNS 0 | met at every corner (SS +35.5 ps) | same runs |
+| hold, routed | 0 | SS -15.8 ps (1 endpoint), TT -18.8 ps (2), FF -25.4 ps (94) in both modes; estimates | same runs |
+| slew, capacitance, port buffers | none over | slew: 17 pins at SS, 6 at TT and FF (worst 0.395 ns against 0.32, leaf buffers of `core_clk_inner`); capacitance passes; `scan_in[12]` without a port buffer | same runs |
+| static IR drop at SS | 3% per rail | 2.23% VDD, 1.93% VSS at 212.1 mW | same runs |
+| DRC, LVS | no class beyond a stock block's; pass | DRC passes (3 of 3), router 0 violations; LVS passes | same runs |
+| RTL and equivalence of the final netlist | pass | rtl and equiv pass (185 of 78,894 compare points on 20,000 random cycles) | same runs |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; clocks fails; rtl, drc, slack and electrical are open (slack and electrical on estimates) | `signoff run --record` on the clean build, [record](runs/freeze_signoff.rst) |
+| sign-off | SIGNOFF PASS | no whole run of the mended RTL; its partial runs fail slack and electrical (rows above), and `routing` and `record` did not run | partial sign-off runs on the mended RTL's final database, [record](runs/mended_build.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
 
 ## Tools
 
@@ -194,23 +186,33 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   ([record](runs/eco_route_probe.rst)) but reached 5,474,536 violations in
   half an iteration on this block, for a cause not found
   ([record](runs/routed_repair.rst)).
-- On the frozen RTL's repaired database, the worst setup path (-104.2 ps at
-  SS) and the 14 slew pins sat behind the repair rounds' hold cells, which
-  were judged on new nets without wire parasitics, and two hold-cell nets had
-  no guide and were left without a wire. The rounds now give new nets a wire
-  load model fitted to routed hold-buffer nets, mend the hold endpoints that
-  repair leaves, split clock nets with too much pin slew or late port
-  registers, and give nets without guides guides before the repair routing;
-  stage `6_6_opens` routes any net still left open. These steps have run on
-  the probe block only ([record](runs/repair_steps.rst)).
-- On routed parasitics `core_clk` misses its caps at SS (263.8 to 433.9 ps,
-  170.1 ps of skew on the frozen RTL's repaired database) although the tree
+- The shift repair round judges setup in mode shift only. On the mended
+  RTL it put two hold cells on the input `m_axis_tready` ahead of the egress
+  clock-gate enables, a path that mode func times with 500 ps of input
+  delay, and func setup at SS fell from an estimated -78.6 ps to -261.8 ps
+  at sign-off. Not mended: the shift round needs the func setup slack of the
+  pins it touches (for example as a margin taken from a func session, or by
+  leaving such paths to the func round) ([record](runs/mended_build.rst)).
+- The repair rounds estimated hold at FF at -15.6 ps (6 endpoints) before
+  the repair routing; the sign-off reads -25.4 ps at 94 endpoints, and
+  -15.8 ps and -18.8 ps at SS and TT, all on scan inputs. The rounds give
+  new nets a wire load model fitted to routed hold-buffer nets, mend the
+  hold endpoints that repair leaves, split clock nets with too much pin slew
+  or late port registers, and give nets without guides guides before the
+  repair routing.
+- On routed parasitics `core_clk` misses its caps at SS (269.5 to 443.6 ps,
+  174.1 ps of skew on the mended RTL's routed database before repair, and
+  `rx0_clk` reaches 158.5 ps against 150) although the tree
   stage's estimate spreads about 50 ps: a few long level-2 nets of the elbow
   region and clock-gate leaf nets routed on M2 and M3 come out up to 60 ps
   slower than estimated. The clock root rule on the inner region nets left
   Rect Only violations on M4 and M5 that detailed routing did not clear, so
   it is off ([record](runs/repair_steps.rst)). Nothing in the flow balances
-  the tree on routed parasitics.
+  the tree on routed parasitics. On the mended RTL's final database the
+  inputs of the leaf buffers `clkbuf_leaf_11` to `clkbuf_leaf_16` of
+  `core_clk_inner` see up to 0.395 ns of slew (limit 0.32 ns), and
+  `clkbuf_leaf_13` takes 183.7 ps at SS; the net that drives them was not
+  examined.
 - The port registers of `core_clk` stood up to 62.4 ps from their mean
   arrival at SS on the routed frozen RTL (at most 50 ps), and within 14.0 ps
   on the tree stage's estimate. The functional repair round now splits the

@@ -53,6 +53,7 @@ clock tree, mended         clock tree   -93.9      -47.9     4.8     n/a       n
 global route, mended       global rte   -34.1      -0.28     6.1     0         n/a    87,569 core  mended_build.rst
 route, mended              routed       -92.9      -5.08     -87.0   0         0      87,569 core  mended_build.rst
 repair func, mended        repair       -78.6      -4.41     17.8    n/a       n/a    87,569 core  mended_build.rst
+sign-off, mended           final        -261.8     -30.19    -15.8   0         0      87,569 core  mended_build.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -94,4 +95,5 @@ stage.
 The rows "mended" are the build of the mended RTL at 405ff1e (mended_build.rst);
 its routed row gives the repair round's extracted figures before any change.
 A second build of the same RTL and layout stages at 1ffb7e5 repeated every
-figure of these rows to the last digit.
+figure of these rows to the last digit; its row "sign-off, mended" gives the
+sign-off's slack check on the final database (hold at SS).

@@ -87,6 +87,7 @@ checks drawn from them. The figures below are marked as such.
 | static IR drop at SS | 3% per rail | 2.23% VDD, 1.93% VSS at 212.1 mW | same runs |
 | DRC, LVS | no class beyond a stock block's; pass | DRC passes (3 of 3), router 0 violations; LVS passes | same runs |
 | RTL and equivalence of the final netlist | pass | rtl and equiv pass (185 of 78,894 compare points on 20,000 random cycles) | same runs |
+| scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on the mended RTL's final database, second build |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
 | sign-off | SIGNOFF PASS | no whole run of the mended RTL; its partial runs fail slack and electrical (rows above), and `routing` and `record` did not run | partial sign-off runs on the mended RTL's final database, [record](runs/mended_build.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
 

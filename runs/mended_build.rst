@@ -236,3 +236,8 @@ estimate of that path was within its -78.6 ps. The cause is the repair
 stage, not routing: the sinks of ``core_clk`` moved by -30.5 to +17.7 ps
 between the routed and the final database (median -1.7 ps, 121 of 23,253
 by more than 10 ps; per-sink arrivals at SS from both databases' SPEF).
+
+Other checks of the project on the final database: ``make scan-sim`` passes
+(16 of 16 chains, 4,286 shift cycles, longest chain 2,111 flops), and
+``make views`` wrote the abstract LEF (300.24 by 300.24 um, 1,037 pins), a
+Liberty model per corner, SPEF, netlist, GDS and SDC in 17 minutes.

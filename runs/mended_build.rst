@@ -241,3 +241,27 @@ Other checks of the project on the final database: ``make scan-sim`` passes
 (16 of 16 chains, 4,286 shift cycles, longest chain 2,111 flops), and
 ``make views`` wrote the abstract LEF (300.24 by 300.24 um, 1,037 pins), a
 Liberty model per corner, SPEF, netlist, GDS and SDC in 17 minutes.
+
+Clock and Gray reports on the final database, with the timing run's SPEF
+(``make clock-report`` and ``make gray-report``, ps):
+
+.. code-block:: text
+
+   corner clock      sinks     min    mean     max   skew
+   SS     core_clk   23233   268.6   318.9   444.9  176.3
+   SS     rx0_clk      467   104.0   119.4   159.8   55.8
+   SS     rx1_clk      467    97.5   113.8   144.2   46.7
+   SS     rx2_clk      467    98.5   110.2   142.9   44.4
+   SS     rx3_clk      467    99.8   116.3   135.1   35.3
+   SS     apb_clk       91    68.1    71.6    76.6    8.5
+   TT     core_clk   23233   206.3   254.9   378.6  172.3
+   FF     core_clk   23233   173.0   221.9   347.4  174.5
+   SLVT 28.7% of the cells
+   FAIL core_clk at SS: insertion 444.9 ps, over 350 ps
+   FAIL core_clk at SS: skew 176.3 ps, over 80 ps
+   FAIL rx0_clk at SS: insertion 159.8 ps, over 150 ps
+
+The lane clocks' skew is 29.5 to 55.8 ps over the three corners (cap 80).
+The Gray report passes at every corner: worst delay 277.9 ps (rptr0) and
+worst skew with the clock arrivals 90.3 ps (wptr1) at SS, 194.4 and 64.8 ps
+at TT, 146.1 and 58.7 ps at FF (limits 600 and 150).

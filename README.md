@@ -80,6 +80,8 @@ checks drawn from them. The figures below are marked as such.
 | Gray buses after the tree | 600 ps, 150 ps | 297.8 ps, 94.9 ps at SS, skew with the clock arrivals (placement parasitics) | `make gray-report` on the same database, [record](runs/report_checks.rst) |
 | clock insertion and skew at SS, routed mended RTL before repair | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 269.5 to 443.6 ps, skew 174.1 ps (missed); rx0_clk 158.5 ps (missed), other lanes at most 144.8 ps; lane skew 34.5 to 55.3 ps; SLVT 30.0% | `make clock-report` on the routed database with the repair stage's extraction, second build, [record](runs/mended_build.rst) |
 | Gray buses, routed mended RTL before repair | 600 ps, 150 ps | 277.4 ps, 82.6 ps at SS, skew with the clock arrivals | `make gray-report`, same database and extraction |
+| clock insertion and skew, final database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | SS: core_clk 268.6 to 444.9 ps, skew 176.3 ps (missed); rx0_clk 159.8 ps (missed), other lanes at most 144.2 ps; lane skew 29.5 to 55.8 ps over all corners; SLVT 28.7% | `make clock-report` on the mended RTL's final database with the sign-off's SPEF, [record](runs/mended_build.rst) |
+| Gray buses, final database | 600 ps, 150 ps | SS 277.9 ps, 90.3 ps skew with the clock arrivals; TT 194.4 ps, 64.8 ps; FF 146.1 ps, 58.7 ps | `make gray-report`, same database and SPEF |
 | setup, routed, func | WNS 0 | SS -261.8 ps (432 endpoints, 30.19 ns in all), TT -50.1 ps (42), FF +61.9 ps; output budget at SS -137.3 ps (59 of 689 outputs); estimates | partial sign-off runs on the mended RTL's final database, [record](runs/mended_build.rst) |
 | setup, routed, shift | WNS 0 | met at every corner (SS +35.5 ps) | same runs |
 | hold, routed | 0 | SS -15.8 ps (1 endpoint), TT -18.8 ps (2), FF -25.4 ps (94) in both modes; estimates | same runs |

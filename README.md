@@ -50,10 +50,11 @@ none of them, so there is no verdict of a whole run:
 
 The worst setup paths run from `m_axis_tready` through two hold cells that
 the shift repair round inserted while it judged setup in mode shift only;
-the functional round had estimated -78.6 ps. Before repair, the routed
-`core_clk` reached 443.6 ps with 174.1 ps of skew at SS (caps 350 and 80),
-`rx0_clk` 158.5 ps (cap 150), the lane clocks' skew stayed within 55.3 ps
-(cap 80) and the Gray buses passed (277.4 ps, 82.6 ps skew).
+the functional round had estimated -78.6 ps. The project's own reports on
+the final database: `core_clk` reaches 444.9 ps with 176.3 ps of skew at SS
+(caps 350 and 80) and `rx0_clk` 159.8 ps (cap 150), both missed and listed
+in `signoff/pending`; the lane clocks' skew stays within 55.8 ps (cap 80)
+and the Gray buses pass (277.9 ps, 90.3 ps skew at SS).
 
 The SRAM macros have a typical timing view only, which the flow uses at every
 corner. Every setup, hold and slew figure at SS and FF in this file is

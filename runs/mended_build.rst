@@ -265,3 +265,12 @@ The lane clocks' skew is 29.5 to 55.8 ps over the three corners (cap 80).
 The Gray report passes at every corner: worst delay 277.9 ps (rptr0) and
 worst skew with the clock arrivals 90.3 ps (wptr1) at SS, 194.4 and 64.8 ps
 at TT, 146.1 and 58.7 ps at FF (limits 600 and 150).
+
+The timing run ended at 16:50 (SIGNOFF FAIL of its checks: rtl and
+parasitics on their stale pending rows, slack, electrical; clocks open).
+sdc (27 of 27), constrained (19 of 19) and exceptions (3 of 3) pass. clocks
+passes 35 of 40 items; its misses, all under pending rows: ``core_clk`` port
+registers up to 110.6 ps from their mean at SS (221 of 627 over 50 ps, worst
+``u_flit_checker/tx_ack_seq[2]`` at 429.4 ps against 318.9 ps), 110.1 ps at
+TT and 111.9 ps at FF; clock pin slew at TT up to 63.4 ps at 2 pins in each
+mode (at most 60).

@@ -37,7 +37,8 @@ none of them, so there is no verdict of a whole run:
 
 - pass: lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
   crossings, placement, macros, grid, power (212.1 mW), IR drop (2.23% VDD,
-  1.93% VSS), DRC, LVS, gatesim, corners and parasitics; frozen, antenna,
+  1.93% VSS), DRC, LVS, gatesim, corners, parasitics, sdc, constrained and
+  exceptions; frozen, antenna,
   rebuilt, levels and faults have nothing to judge; `goals` was left
   undecided by the split, since its figures come from the bench check of
   another run (8.0 cycles per flit and 8 cycles there).
@@ -45,8 +46,10 @@ none of them, so there is no verdict of a whole run:
   (-261.8 ps, 432 endpoints) and TT (-50.1 ps), the output budget in func at
   SS (-137.3 ps at `m_axis_tuser[240]`), hold in both modes at every corner
   (worst -25.4 ps at FF, 94 endpoints), slew over 0.32 ns at the leaf buffers
-  of `core_clk_inner` at every corner (worst 0.395 ns), and one scan input
-  without a port buffer.
+  of `core_clk_inner` at every corner (worst 0.395 ns), one scan input
+  without a port buffer, and in the clocks check (open, its misses all
+  pending) the `core_clk` port registers up to 110.6 ps from their mean at
+  SS (at most 50) and clock pin slew at TT of 63.4 ps at 2 pins (at most 60).
 
 The worst setup paths run from `m_axis_tready` through two hold cells that
 the shift repair round inserted while it judged setup in mode shift only;
@@ -217,11 +220,11 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   `core_clk_inner` see up to 0.395 ns of slew (limit 0.32 ns), and
   `clkbuf_leaf_13` takes 183.7 ps at SS; the net that drives them was not
   examined.
-- The port registers of `core_clk` stood up to 62.4 ps from their mean
-  arrival at SS on the routed frozen RTL (at most 50 ps), and within 14.0 ps
-  on the tree stage's estimate. The functional repair round now splits the
-  clock nets of port registers more than 35 ps late (`CLOCK_SPLIT_PORT_PS`),
-  which has not yet run on a routed database of this block.
+- The port registers of `core_clk` stand up to 110.6 ps from their mean
+  arrival at SS on the mended RTL's final database (at most 50 ps; 221 of
+  627 registers). The functional repair round split 26 clock nets of port
+  registers more than 35 ps late (`CLOCK_SPLIT_PORT_PS`), which did not
+  bring them within the limit ([record](runs/mended_build.rst)).
 - Global routing repairs setup at SS alone, since repair with both corners
   loaded was too slow on this block, and leaves hold at FF to the repair
   rounds after routing ([record](runs/tree_rework.rst)).

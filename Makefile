@@ -32,7 +32,7 @@ early: place
 # CI places without timing-driven mode, which takes over an hour at this size;
 # the timing-driven placement is judged in full runs
 ci: model-test lint xprop function
-	$(MAKE) flow-check flow-check-fault check-sdc-fault feeds-check wireload-check early PLACE_TIMING=0 THREADS=$(THREADS)
+	$(MAKE) flow-check flow-check-fault check-sdc-fault feeds-check wireload-check icg-liberty-check early PLACE_TIMING=0 THREADS=$(THREADS)
 
 function:
 	signoff run -j $(THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function

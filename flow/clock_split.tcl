@@ -37,7 +37,7 @@ proc port_register_clock_pins {clock} {
 # PORT_WINDOW is above 0, those with a port register of core_clk whose arrival lies more than
 # PORT_WINDOW ps after the mean of all port registers. Late port nets come first; at most
 # MAX_NETS nets in all.
-proc split_slow_clock_nets {limit_ps max_nets {port_window 0}} {
+proc split_slow_clock_nets {limit_ps max_nets {port_window 0} {buffer_limit_ps 0}} {
   set block [ord::get_db_block]
   set slow {}
   set worst 0.0
@@ -58,6 +58,39 @@ proc split_slow_clock_nets {limit_ps max_nets {port_window 0}} {
   }
   utl::report [format "clock split: %d register clock pins, worst slew %.1f ps; %d clock nets with pins over %.1f ps" \
     $pins_all $worst_all [dict size $slow] $limit_ps]
+  # Where BUFFER_LIMIT is above 0, the inputs of the clock network's buffers and inverters
+  # count too, against that limit. On the mended RTL's final database the inputs of six
+  # core_clk_inner leaf buffers, on the far side of their driver's 22-sink net, stood at up to
+  # 0.395 ns of slew (the kit's limit is 0.32 ns), where the register pins stay under 0.1 ns.
+  if {$buffer_limit_ps > 0} {
+    set buffers 0
+    set worst_buffer 0.0
+    set over 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+          continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          error "clock split: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set slew [get_property $pin slew_max]
+        incr buffers
+        set worst_buffer [expr {max($worst_buffer, $slew)}]
+        if {$slew > $buffer_limit_ps} {
+          dict lappend slow [$net getName] [format "%s %.1f" [get_full_name $pin] $slew]
+          incr over
+        }
+      }
+    }
+    utl::report [format "clock split: %d clock buffer inputs, worst slew %.1f ps; %d over %.1f ps" \
+      $buffers $worst_buffer $over $buffer_limit_ps]
+  }
   set late {}
   if {$port_window > 0} {
     set ports [port_register_clock_pins core_clk]

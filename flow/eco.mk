@@ -3,28 +3,42 @@
 # detailed routing of the nets they touched. The final stage reads the result.
 ECO_SETTINGS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ECO_REPAIR_TNS \
                 ECO_REPAIR_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PCT HOLD_CELLS ECO_FUNC_STEPS ECO_SHIFT_STEPS \
-                ECO_SKEW_WINDOW ECO_SKEW_LIMIT DELAY_BUFFER DELAY_BUFFER_PS CLOCK_SPLIT_SLEW_PS CLOCK_SPLIT_MAX_NETS CLOCK_SPLIT_PORT_PS \
+                ECO_SKEW_WINDOW ECO_SKEW_LIMIT DELAY_BUFFER DELAY_BUFFER_PS CLOCK_SPLIT_SLEW_PS CLOCK_SPLIT_MAX_NETS CLOCK_SPLIT_PORT_PS CLOCK_SPLIT_BUFFER_PS \
                 ECO_MEND_MARGIN ECO_MEND_SETUP_FLOOR MEND_CELLS
 ECO_INPUTS   := $(FLOW_BUILD)/6_2_route.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) \
-                $(addprefix $(FLOW_DIR)/,eco.tcl cut_rc.tcl wireload.py clock_split.tcl hold_mend.tcl hold_classes.tcl route_layers.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \
+                $(addprefix $(FLOW_DIR)/,eco.tcl icg_liberty.py cut_rc.tcl wireload.py clock_split.tcl hold_mend.tcl hold_classes.tcl route_layers.tcl cts_lib.tcl clock_skew.tcl rename_cells.tcl timing.tcl \
                 layer_rc.tcl)
-ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS ECO_ROUTE_ALL ECO_ROUTE_HALO
+ECO_ROUTE_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER FILL_CELLS GRID_VIA_LAYERS ECO_ROUTE_ALL ECO_ROUTE_HALO ECO_ROUTE_KEEP_CLOCK
 ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl route_fill.tcl)
 export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 
 .PHONY: eco
 eco: $(FLOW_BUILD)/6_6_opens.odb
 
-$(STAMPS)/eco: FORCE | $(FLOW_BUILD)/6_2_route.odb
+# The repair rounds read run-time copies of the kit's sequential views in which a clock gate
+# passes the clock while its scan enable is held (icg_liberty.py says why); the earlier
+# stages read the kit's views as they are.
+ICG_LIB_DIR   := $(BUILD)/liberty
+icg_libs       = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
+ECO_SLOW_LIBS := $(call icg_libs,$(SLOW_LIBS))
+ECO_FAST_LIBS := $(call icg_libs,$(FAST_LIBS))
+ECO_SETTINGS  += ECO_SLOW_LIBS ECO_FAST_LIBS
+$(ICG_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib $(FLOW_DIR)/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 $(FLOW_DIR)/icg_liberty.py $< $@
+
+$(STAMPS)/eco: FORCE | $(FLOW_BUILD)/6_2_route.odb $(filter $(ICG_LIB_DIR)/%,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS))
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(ECO_SETTINGS),"$(name)=$($(name))") -- $(ECO_INPUTS)
 $(STAMPS)/eco_route: FORCE | $(FLOW_BUILD)/6_4_eco_shift.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(ECO_ROUTE_SETTINGS),"$(name)=$($(name))") -- $(ECO_ROUTE_INPUTS)
 
 $(OBJECTS)/6_3_eco_func.odb: $(STAMPS)/eco
 	INPUT=$(FLOW_BUILD)/6_2_route.odb OUTPUT=$@ SPEF=$(OBJECTS)/6_3_eco_func.spef FAST_CORNER=1 \
+	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
 	  SDC_FILES="$(FUNC_SDC)" ECO_STEPS="$(ECO_FUNC_STEPS)" $(OPENROAD) -log $(LOGS)/6_3_eco_func.log $(FLOW_DIR)/eco.tcl
 $(FLOW_BUILD)/6_4_eco_shift.odb: $(OBJECTS)/6_3_eco_func.odb
 	INPUT=$< OUTPUT=$@ SPEF=$(OBJECTS)/6_4_eco_shift.spef FAST_CORNER=1 \
+	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
 	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="$(ECO_SHIFT_STEPS)" $(OPENROAD) -log $(LOGS)/6_4_eco_shift.log $(FLOW_DIR)/eco.tcl
 
 # Up to three tries: when the router stops with DRT-1231 (a pin without an access point, seen
@@ -71,3 +85,16 @@ wireload-check:
 	  > $(BUILD)/wireload/broken.log 2>&1
 	grep -q 'line of \*CONN not parsed' $(BUILD)/wireload/broken.log
 	@echo "wireload-check: the model fits the case, and the broken SPEF stops the script"
+
+# icg_liberty.py drops the held-enable condition from the clock gate's CLK to GCLK arc only,
+# and must stop on a clock gate that has none there
+.PHONY: icg-liberty-check
+icg-liberty-check:
+	@mkdir -p $(BUILD)/icg_liberty
+	python3 $(FLOW_DIR)/icg_liberty.py tests/cases/icg_liberty/gate.lib $(BUILD)/icg_liberty/gate.lib
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $(BUILD)/icg_liberty/gate.lib) -eq 3
+	! grep -A2 'combinational_fall' $(BUILD)/icg_liberty/gate.lib | grep -q when
+	! python3 $(FLOW_DIR)/icg_liberty.py tests/cases/icg_liberty/no_condition.lib $(BUILD)/icg_liberty/bad.lib \
+	  > $(BUILD)/icg_liberty/bad.log 2>&1
+	grep -q 'without exactly one held-enable condition on the GCLK arc: ICGx1_CASE:0' $(BUILD)/icg_liberty/bad.log
+	@echo "icg-liberty-check: the condition leaves the GCLK arc only, and a gate without it stops the script"

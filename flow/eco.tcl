@@ -80,7 +80,8 @@ foreach step $::env(ECO_STEPS) {
       pad_early_clock_groups core_clk $::env(ECO_SKEW_WINDOW) $::env(DELAY_BUFFER_PS) $::env(ECO_SKEW_LIMIT)
     }
     clock_split {
-      split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW_PS) $::env(CLOCK_SPLIT_MAX_NETS) $::env(CLOCK_SPLIT_PORT_PS)
+      split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW_PS) $::env(CLOCK_SPLIT_MAX_NETS) $::env(CLOCK_SPLIT_PORT_PS) \
+        $::env(CLOCK_SPLIT_BUFFER_PS)
     }
     design { repair_design }
     setup {

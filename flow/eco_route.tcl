@@ -66,12 +66,23 @@ if {[file exists $::env(ECO_ROUTE_RETRY)]} {
 # The earlier attempt to keep every guide and wire came after 13,380 repair buffers: track
 # assignment then took every guide (904,573 vertical wires) and the first iteration stood
 # at 3,021,124 violations at 20% (38 GB on 12 threads) when it was stopped.
+#
+# With ECO_ROUTE_KEEP_CLOCK=1 as well, a clock net that still has its wires (eco.tcl removed
+# those of the clock nets whose pins changed or moved) keeps them and loses its guides, so
+# that the router holds it as it is: routing every clock net again moved the mended RTL's
+# core_clk sinks by -30.5 to +17.7 ps between the routed and the final database.
 if {$::env(ECO_ROUTE_ALL)} {
   set destroyed 0
+  set clocks_kept 0
   foreach net [$block getNets] {
+    if {$::env(ECO_ROUTE_KEEP_CLOCK) && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr clocks_kept
+      continue
+    }
     incr destroyed [destroy_wire $net]
   }
-  utl::report "eco route: wires of $destroyed nets removed"
+  utl::report "eco route: wires of $destroyed nets removed, $clocks_kept clock nets keep theirs"
 } else {
   # a grid of 1 um squares, marked around every pin of a net without wires
   set dbu [$block getDbUnitsPerMicron]

@@ -120,13 +120,19 @@ ECO_HOLD_BUFFER_PCT   := 20
 # 3,597,699 violations at 40% (15 min), so it was stopped; 1 is the setting.
 ECO_ROUTE_ALL         := 1
 ECO_ROUTE_HALO        := 0
+# 1: with ECO_ROUTE_ALL = 1, a clock net that the repair rounds left with its wires keeps
+# them (eco_route.tcl). Routing the clock nets again moved the core_clk sinks of the mended
+# RTL by -30.5 to +17.7 ps between the routed and the final database.
+ECO_ROUTE_KEEP_CLOCK  := 1
 # Steps of the functional round. "skew" (clock_skew.tcl) pads early core_clk register
 # groups to within ECO_SKEW_WINDOW ps of the mean, at most ECO_SKEW_LIMIT delay buffers a
 # group; it has run on placement parasitics only, not yet on a routed database, so it is
-# left out here. "vt" (threshold swaps only, no wire changes) stands where "setup" (which
-# also sizes, buffers and clones cells) stood, since every changed net must be routed again
-# (runs/eco_route_probe.rst); the design and hold steps add cells.
-ECO_FUNC_STEPS        := clock_split design vt hold mend
+# left out here. "vt" swaps thresholds only; "setup" also sizes, buffers and clones cells.
+# "setup" was left out while the repair routing kept the wires of unchanged nets
+# (runs/eco_route_probe.rst); with ECO_ROUTE_ALL = 1 every signal net is routed again anyway.
+# The mended RTL's routed database missed setup by 80.7 ps at SS after "vt" alone
+# (runs/mended_build.rst); the design and hold steps add cells.
+ECO_FUNC_STEPS        := clock_split design vt setup hold mend
 ECO_SHIFT_STEPS       := vt hold mend
 # "mend" (hold_mend.tcl) gives each endpoint that the hold step leaves under
 # ECO_MEND_MARGIN ps one of MEND_CELLS ahead of its pin, a longer one each pass, where its
@@ -147,6 +153,10 @@ CLOCK_SPLIT_MAX_NETS  := 40
 # 0 turns this part off. A probe on placement estimates (runs/repair_steps.rst) split the
 # 14 nets past 8 ps and took 2 to 8 ps off their registers.
 CLOCK_SPLIT_PORT_PS   := 35
+# ... and the clock nets whose buffer or inverter inputs see more than CLOCK_SPLIT_BUFFER_PS
+# at SS (the kit's limit is 320 ps; 0 turns this part off). On the mended RTL's final
+# database six core_clk_inner leaf buffers had up to 395 ps at their inputs.
+CLOCK_SPLIT_BUFFER_PS := 250
 ECO_MEND_SETUP_FLOOR  := 120
 MEND_CELLS            := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 ECO_SKEW_WINDOW       := 30

@@ -120,6 +120,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make flow-check-fault` | shows `flow-check` failing on a database with one pin and one lane register moved |
 | `make feeds-check` | holds `signoff/massif_tlrx.feeds.toml` to the feed points of the grid as built |
 | `make wireload-check` | fits the repair rounds' wire load model on a hand-written SPEF, and sees the script stop on a broken one |
+| `make icg-liberty-check` | drops the held-enable condition from a hand-written clock gate's CLK to GCLK arc only, and sees the script stop on a gate without it |
 | `make check-sdc-fault` | shows the SDC check failing on a constraint that matches nothing |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the Murphi models (outside CI, about 5 minutes) |
@@ -129,7 +130,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
 | `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
-| `make eco` | repair on the routed database in each mode at SS and FF (clock nets with too much slew or late port registers split, electrical limits, setup by threshold swaps only, hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again |
+| `make eco` | repair on the routed database in each mode at SS and FF, on copies of the kit's sequential views in which a clock gate passes the clock under a held scan enable (clock nets with too much slew at register pins or buffer inputs, or with late port registers, split; electrical limits; setup by threshold swaps, then sizing and buffering in mode func; hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make views` | hand-off views of the final database in `views/` of the build folder: abstract LEF, SPEF and a Liberty timing model at SS, TT and FF, with the netlist, GDS and the func and shift SDC |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
@@ -155,7 +156,7 @@ crossings, timing, layout and decks. The project's own scripts cover the rest.
 The last column names the bad input on which each was seen to fail. Apart
 from the four-state check and the feed-point check, each fault case is a make
 target (`flow-check-fault`, `check-sdc-fault`, `scan-sim-fault`,
-`clock-report-fault`, `gray-report-fault`, `wireload-check`). The feed-point check was run by
+`clock-report-fault`, `gray-report-fault`, `wireload-check`, `icg-liberty-check`). The feed-point check was run by
 hand with `FLOW_BUILD` set to the database of the first routed pass.
 
 | script | checks | fault case |
@@ -168,6 +169,7 @@ hand with `FLOW_BUILD` set to the database of the first routed pass.
 | `flow/clock_report.*` | clock insertion and skew at each corner, SLVT share | a `core_clk` and an `rx2_clk` register, each behind a long buffer chain |
 | `flow/gray_report.tcl` | Gray bus delay and bit skew at each corner, the skew with the clock arrivals at the source registers and first stages | one first stage moved 150 um along each axis; one source register behind a long buffer chain |
 | `flow/wireload.py` (`make wireload-check`) | the wire load model it writes for the repair rounds, on a hand-written SPEF | a `*CONN` line without a direction |
+| `flow/icg_liberty.py` (`make icg-liberty-check`) | the repair rounds' copy of a sequential view, on a hand-written clock gate | a gate whose GCLK arc has no held-enable condition |
 
 Flat timing across a hierarchy does not apply, since the block is flat.
 

@@ -54,6 +54,8 @@ global route, mended       global rte   -34.1      -0.28     6.1     0         n
 route, mended              routed       -92.9      -5.08     -87.0   0         0      87,569 core  mended_build.rst
 repair func, mended        repair       -78.6      -4.41     17.8    n/a       n/a    87,569 core  mended_build.rst
 sign-off, mended           final        -261.8     -30.19    -15.8   0         0      87,569 core  mended_build.rst
+repair func, c131b0a      repair       -71.0      -4.41     17.8    n/a       n/a    87,569 core  shift_view.rst
+sign-off, 20aa739         final        -209.3     -15.46    met     0         0      87,569 core  shift_view.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -97,3 +99,9 @@ its routed row gives the repair round's extracted figures before any change.
 A second build of the same RTL and layout stages at 1ffb7e5 repeated every
 figure of these rows to the last digit; its row "sign-off, mended" gives the
 sign-off's slack check on the final database (hold at SS).
+The rows "c131b0a" and "20aa739" are the second repair of that routed
+database (shift_view.rst): the repair rounds read clock-gate views that pass
+the clock under a held scan enable, repair setup by sizing too and split
+clock nets with slow buffer inputs. The repair row is the functional round's
+estimate before the repair routing; the sign-off row gives the slack check on
+the final database at 20aa739 (hold at SS met; -14.3 ps at FF).

@@ -128,3 +128,103 @@ could not price the violations against the fixed clock wires. At 45 GB it
 was stopped at 21:02, and the stage was started again with
 ``ECO_ROUTE_KEEP_CLOCK := 0`` (every signal net routed again, as in the
 first build); that commit's stamps left both repair rounds as they were.
+
+Repair routing and final database
+---------------------------------
+
+The second start (``ECO_ROUTE_KEEP_CLOCK := 0``) removed the wires of
+146,838 nets and ended clean at 23:09 after 1 h 58 min of detailed routing
+on 14 threads (peak 46.8 GB, up to 16 GB in swap, which made the iterations
+slower than the first build's): violations 91,943, 23,660, 20,773, 1,336,
+131, 3, 1, 1, 0; 1,769,435 um of wire, 2,257,939 vias. The opens stage
+found no net without wires. The final stage's own report (kit's Liberty, SS
+alone, its own extraction) read -97.8 ps setup, -1.259 ns TNS and -64.3 ps
+hold; the sign-off's figures follow.
+
+What the final database shows (read before the sign-off ended)
+----------------------------------------------------------------
+
+OpenROAD sessions on the final database with the sign-off run's SPEF and
+Liberty files, as above, in mode ``func``:
+
+- SS: setup -0.25 ns, TNS -31.15 ns, 538 endpoints; no path from
+  ``m_axis_tready`` among them. Worst: ``tuser_n[53]`` to
+  ``m_axis_tuser[53]`` (-0.25 ns), then ``u_flit_checker/mask_value[15]``
+  to ``u_unpacker/decoded_end_at_q[15..17]`` (-0.21 ns), with
+  ``fd_slot[*]``, ``present_line``, ``dsk_data[192]`` and ``land_valid``
+  the most frequent start points.
+- FF: hold TNS -0.21 ns at 46 endpoints, worst -0.01 ns (reported to two
+  decimals): scan shift paths inside the egress skid registers,
+  ``m_axis_tready`` to ``skid_count[0]``, ``scan_in[9]`` to a block queue
+  register. Hold at SS is met.
+
+Both worst setup paths carry HB4 hold cells that add most of the miss:
+
+- ``tuser_n[53]`` to its port runs through ``hold30989`` (0.29 ns, driving
+  15.2 fF with 0.36 ns of slew to the output buffer) and ``hold30990``
+  (0.14 ns);
+- ``mask_value[15]`` to ``decoded_end_at_q[15]`` runs through
+  ``u_flit_checker/hold31735`` (0.19 ns), ``hold36197`` (0.11 ns) and
+  ``hold31899`` (0.10 ns).
+
+A look-up of these names in the stage databases: none is in
+``6_2_route.odb``; ``hold30989``, ``hold30990``, ``hold31735`` and
+``hold31899`` are in ``objects/6_3_eco_func.odb``, and ``hold36197`` first
+in ``6_4_eco_shift.odb``. The hold cells of the database grew from 6,212
+(routed) to 12,701 (after the functional round) and 13,255 (after the
+shift round). So:
+
+- the functional round's hold repair, which keeps setup above a 10 ps
+  margin on its own estimate, put cells on paths that the routed wires then
+  made 200 ps slower than that estimate (a hold cell's new net gets the
+  wire load model of short routed hold-cell nets; ``hold30989`` drives a
+  long one);
+- the shift round still judges setup in mode shift only, and put
+  ``hold36197`` on a path that misses func setup.
+
+Neither is mended here.
+
+Sign-off of the final database
+------------------------------
+
+Two partial runs on 20aa739 side by side from 23:14, the timing one on 10
+jobs and the layout one on 4 (``signoff run --only``; ``routing`` and
+``record`` in neither, and coverage and mutants not run again, since the RTL
+is the one they passed at 1ffb7e5):
+
+- layout run (``lock,bench,size,equiv,structure,crossings,frozen,placement,
+  macros,grid,antenna,power,ir,lvs,gatesim,goals,rebuilt,levels,faults``),
+  ended 23:45: every check passes or has nothing to judge; bench 20 of 20,
+  gatesim 24 of 24, goals 2 of 2, power 211.9 mW, IR drop 2.14% VDD and
+  1.87% VSS.
+- timing run (``lock,corners,parasitics,slack,clocks,electrical,sdc,
+  constrained,exceptions,drc,rtl``): lock, rtl, drc (3 of 3), parasitics
+  and corners pass. Slack fails:
+
+  ========================  ===========================  ===========================
+  item                      first repair                 second repair
+  ========================  ===========================  ===========================
+  setup/func/SS             -261.8 ps, 432 endpoints     -209.3 ps, 288 (15.46 ns)
+  setup/func/TT             -50.1 ps, 42                 met
+  output_setup/func/SS      -137.3 ps, 59 outputs        -247.9 ps, 249 (15.69 ns)
+  output_setup/func/TT      met                          -28.8 ps, 2
+  hold, SS                  -15.8 ps, 1                  met
+  hold, TT                  -18.8 ps, 2                  -4.0 ps, 5
+  hold, FF                  -25.4 ps, 94 (0.622 ns)      -14.3 ps, 45 (0.207 ns)
+  setup, shift              met (SS +35.5 ps)            met (SS +29.9 ps)
+  ========================  ===========================  ===========================
+
+  Electrical is open on pending rows: slew over 0.32 ns at 38 pins at SS
+  (worst 0.361 ns at ``output28058/A``, then hold-cell outputs such as
+  ``hold31941/Y`` and ``hold30989/Y``, and ordering-queue link cells), 9 at
+  TT and 3 at FF (0.322 ns at ``u_pool_manager/u_order/u_links/_09786_/B1``);
+  the leaf buffers of ``core_clk_inner`` are no longer among them.
+  ``scan_in[12]`` still has no port buffer.
+
+The project's reports on the same database and SPEF (``make clock-report``,
+``make gray-report``): ``core_clk`` 267.7 to 368.6 ps with 101.0 ps of skew
+at SS (TT 305.0 and 99.5 ps, FF 274.1 and 101.8 ps; first repair 444.9 and
+176.3 ps at SS), ``rx0_clk`` 160.6 ps, other lanes at most 144.5 ps, lane
+skews 28.1 to 56.7 ps, SLVT 28.7%; Gray buses pass at SS, worst 278.5 ps
+and 83.2 ps of skew with the clock arrivals. ``make scan-sim`` passes 16 of
+16 chains, and ``make views`` wrote the hand-off views in 16 minutes.

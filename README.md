@@ -13,7 +13,7 @@ which sits in the notch of the block's L-shaped outline.
 
 The picture shows the signal wiring of the latest build's final database
 (`make picture ROUTING=1 PICTURE_DB=build/massif_tlrx/6_final.odb PICTURE_PNG=doc/routed.png`
-on the second build of [this record](runs/mended_build.rst)), one colour for
+after the second repair of [this record](runs/shift_view.rst)), one colour for
 each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 
@@ -29,35 +29,43 @@ the lanes 600 ppm fast passes (`make bench-long`,
 [record](runs/bench_mends.rst)).
 
 The mended RTL's build from synthesis (`make final`, run twice on new
-machines with the same figures, [record](runs/mended_build.rst)) has a
-final database and GDS. Its sign-off ran in three partial runs on one commit
+machines with the same figures, [record](runs/mended_build.rst)) was
+repaired a second time from its routed database (`make final THREADS=14` at
+20aa739, [record](runs/shift_view.rst)): the repair rounds now read copies
+of the kit's sequential views in which a clock gate passes the clock under a
+held scan enable, so that mode shift clocks the gated registers and takes
+the port budgets from the sign-off's reference register; the functional
+round also repairs setup by sizing and buffering and splits clock nets with
+slow buffer inputs. Its sign-off ran in two partial runs on 20aa739
 (`signoff run --only`), since a whole run does not end within a working
-session; the `routing` check (12,557 s on the frozen RTL) and `record` ran in
-none of them, so there is no verdict of a whole run:
+session; `routing` and `record` ran in neither, so there is no verdict of a
+whole run:
 
-- pass: lock, design, bench, coverage, mutants, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, power (212.1 mW), IR drop (2.23% VDD,
-  1.93% VSS), DRC, LVS, gatesim, corners, parasitics, sdc, constrained and
-  exceptions; frozen, antenna,
-  rebuilt, levels and faults have nothing to judge; `goals` was left
-  undecided by the split, since its figures come from the bench check of
-  another run (8.0 cycles per flit and 8 cycles there).
+- pass: lock, bench (20 of 20), size, equiv, rtl, structure, crossings,
+  placement, macros, grid, power, IR drop, DRC, LVS, gatesim (24 of 24),
+  corners, parasitics and goals; frozen, antenna, rebuilt, levels and
+  faults have nothing to judge. coverage and mutants last ran at 1ffb7e5 on
+  the same RTL (100% of lines, 99.7% of branches; 29 of 30 and 20 of 20).
 - fail, each in `signoff/pending` with its figures: setup in func at SS
-  (-261.8 ps, 432 endpoints) and TT (-50.1 ps), the output budget in func at
-  SS (-137.3 ps at `m_axis_tuser[240]`), hold in both modes at every corner
-  (worst -25.4 ps at FF, 94 endpoints), slew over 0.32 ns at the leaf buffers
-  of `core_clk_inner` at every corner (worst 0.395 ns), one scan input
-  without a port buffer, and in the clocks check (open, its misses all
-  pending) the `core_clk` port registers up to 110.6 ps from their mean at
-  SS (at most 50) and clock pin slew at TT of 63.4 ps at 2 pins (at most 60).
+  (-209.3 ps, 288 endpoints, against -261.8 ps and 432 on the first repair)
+  and the output budget at SS (-247.9 ps, 249 outputs) and TT (-28.8 ps, 2
+  outputs); hold at TT (-4.0 ps, 5 endpoints) and FF (-14.3 ps, 45, against
+  -25.4 ps and 94), met at SS; slew over 0.32 ns at 38 pins at SS (worst
+  0.361 ns), 9 at TT and 3 at FF; one scan input without a port buffer.
+  Setup at TT now passes, and the `core_clk_inner` leaf buffers are within
+  the slew limit.
+- CLOCKS_STATUS
 
-The worst setup paths run from `m_axis_tready` through two hold cells that
-the shift repair round inserted while it judged setup in mode shift only;
-the functional round had estimated -78.6 ps. The project's own reports on
-the final database: `core_clk` reaches 444.9 ps with 176.3 ps of skew at SS
-(caps 350 and 80) and `rx0_clk` 159.8 ps (cap 150), both missed and listed
-in `signoff/pending`; the lane clocks' skew stays within 55.8 ps (cap 80)
-and the Gray buses pass (277.9 ps, 90.3 ps skew at SS).
+The worst setup paths, to `m_axis_tuser[53]` and into
+`u_unpacker/decoded_end_at_q[15]`, run through HB4 hold cells that the
+functional repair round inserted on its estimate and the routed wires made
+slower (and, on the second, one from the shift round); no path from
+`m_axis_tready` misses any more. The project's own reports on the final
+database: `core_clk` reaches 368.6 ps with 101.0 ps of skew at SS (caps 350
+and 80; 444.9 ps and 176.3 ps on the first repair) and `rx0_clk` 160.6 ps
+(cap 150), both missed and listed in `signoff/pending`; the lane clocks'
+skew stays within 56.7 ps (cap 80) and the Gray buses pass (278.5 ps, 83.2
+ps skew with the clock arrivals at SS).
 
 The SRAM macros have a typical timing view only, which the flow uses at every
 corner. Every setup, hold and slew figure at SS and FF in this file is
@@ -84,18 +92,18 @@ checks drawn from them. The figures below are marked as such.
 | Gray buses after the tree | 600 ps, 150 ps | 297.8 ps, 94.9 ps at SS, skew with the clock arrivals (placement parasitics) | `make gray-report` on the same database, [record](runs/report_checks.rst) |
 | clock insertion and skew at SS, routed mended RTL before repair | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 269.5 to 443.6 ps, skew 174.1 ps (missed); rx0_clk 158.5 ps (missed), other lanes at most 144.8 ps; lane skew 34.5 to 55.3 ps; SLVT 30.0% | `make clock-report` on the routed database with the repair stage's extraction, second build, [record](runs/mended_build.rst) |
 | Gray buses, routed mended RTL before repair | 600 ps, 150 ps | 277.4 ps, 82.6 ps at SS, skew with the clock arrivals | `make gray-report`, same database and extraction |
-| clock insertion and skew, final database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | SS: core_clk 268.6 to 444.9 ps, skew 176.3 ps (missed); rx0_clk 159.8 ps (missed), other lanes at most 144.2 ps; lane skew 29.5 to 55.8 ps over all corners; SLVT 28.7% | `make clock-report` on the mended RTL's final database with the sign-off's SPEF, [record](runs/mended_build.rst) |
-| Gray buses, final database | 600 ps, 150 ps | SS 277.9 ps, 90.3 ps skew with the clock arrivals; TT 194.4 ps, 64.8 ps; FF 146.1 ps, 58.7 ps | `make gray-report`, same database and SPEF |
-| setup, routed, func | WNS 0 | SS -261.8 ps (432 endpoints, 30.19 ns in all), TT -50.1 ps (42), FF +61.9 ps; output budget at SS -137.3 ps (59 of 689 outputs); estimates | partial sign-off runs on the mended RTL's final database, [record](runs/mended_build.rst) |
-| setup, routed, shift | WNS 0 | met at every corner (SS +35.5 ps) | same runs |
-| hold, routed | 0 | SS -15.8 ps (1 endpoint), TT -18.8 ps (2), FF -25.4 ps (94) in both modes; estimates | same runs |
-| slew, capacitance, port buffers | none over | slew: 17 pins at SS, 6 at TT and FF (worst 0.395 ns against 0.32, leaf buffers of `core_clk_inner`); capacitance passes; `scan_in[12]` without a port buffer | same runs |
-| static IR drop at SS | 3% per rail | 2.23% VDD, 1.93% VSS at 212.1 mW | same runs |
+| clock insertion and skew, final database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | SS: core_clk 267.7 to 368.6 ps, skew 101.0 ps (missed); rx0_clk 160.6 ps (missed), other lanes at most 144.5 ps; lane skew 28.1 to 56.7 ps over all corners; SLVT 28.7% (first repair: 444.9 ps, 176.3 ps) | `make clock-report` on the second repair's final database with the sign-off's SPEF, [record](runs/shift_view.rst) |
+| Gray buses, final database | 600 ps, 150 ps | SS 278.5 ps, 83.2 ps skew with the clock arrivals | `make gray-report`, same database and SPEF |
+| setup, routed, func | WNS 0 | SS -209.3 ps (288 endpoints, 15.46 ns in all), TT and FF met; output budget at SS -247.9 ps (249 of 689 outputs), TT -28.8 ps (2); estimates (first repair: SS -261.8 ps, 432 endpoints; TT -50.1 ps) | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst) |
+| setup, routed, shift | WNS 0 | met at every corner (SS +29.9 ps) | same runs |
+| hold, routed | 0 | met at SS; TT -4.0 ps (5 endpoints), FF -14.3 ps (45, 0.207 ns in all) in both modes; estimates (first repair: FF -25.4 ps, 94) | same runs |
+| slew, capacitance, port buffers | none over | slew: 38 pins at SS (worst 0.361 ns against 0.32, output buffers and repair hold cells), 9 at TT, 3 at FF; capacitance passes; `scan_in[12]` without a port buffer | same runs |
+| static IR drop at SS | 3% per rail | 2.14% VDD, 1.87% VSS at 211.9 mW | same runs |
 | DRC, LVS | no class beyond a stock block's; pass | DRC passes (3 of 3), router 0 violations; LVS passes | same runs |
-| RTL and equivalence of the final netlist | pass | rtl and equiv pass (185 of 78,894 compare points on 20,000 random cycles) | same runs |
-| scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on the mended RTL's final database, second build |
+| RTL and equivalence of the final netlist | pass | rtl and equiv pass (190 of 78,894 compare points on 20,000 random cycles) | same runs |
+| scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on the second repair's final database |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | no whole run of the mended RTL; its partial runs fail slack and electrical (rows above), and `routing` and `record` did not run | partial sign-off runs on the mended RTL's final database, [record](runs/mended_build.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
+| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of its second repair fail slack and electrical (rows above)CLOCKS_ROW, and `routing` and `record` did not run | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
 
 ## Tools
 
@@ -195,20 +203,34 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   ([record](runs/eco_route_probe.rst)) but reached 5,474,536 violations in
   half an iteration on this block, for a cause not found
   ([record](runs/routed_repair.rst)).
-- The shift repair round judges setup in mode shift only. On the mended
-  RTL it put two hold cells on the input `m_axis_tready` ahead of the egress
-  clock-gate enables, a path that mode func times with 500 ps of input
-  delay, and func setup at SS fell from an estimated -78.6 ps to -261.8 ps
-  at sign-off. Not mended: the shift round needs the func setup slack of the
-  pins it touches (for example as a margin taken from a func session, or by
-  leaving such paths to the func round) ([record](runs/mended_build.rst)).
-- The repair rounds estimated hold at FF at -15.6 ps (6 endpoints) before
-  the repair routing; the sign-off reads -25.4 ps at 94 endpoints, and
-  -15.8 ps and -18.8 ps at SS and TT, all on scan inputs. The rounds give
-  new nets a wire load model fitted to routed hold-buffer nets, mend the
-  hold endpoints that repair leaves, split clock nets with too much pin slew
-  or late port registers, and give nets without guides guides before the
-  repair routing.
+- The shift repair round judges setup in mode shift only. On the first
+  repair it put two hold cells on `m_axis_tready` ahead of the egress
+  clock-gate enables (func setup -261.8 ps at sign-off). The cause was the
+  kit's clock-gate views: under a held scan enable the flow's timing passed
+  no clock through the gates, so mode shift left the gated registers
+  unclocked and took the port budgets from an early register. The repair
+  rounds now read copies in which the gates pass the clock
+  (`flow/icg_liberty.py`), and no `m_axis_tready` path misses any more. The
+  stages before them (placement, tree, global routing, and the tree's
+  shift hold repair) still read the kit's views, so their shift figures
+  leave the gated registers out. The shift round still judges setup in
+  mode shift only: on the second repair it put `hold36197` on a path that
+  misses func setup at SS ([record](runs/shift_view.rst)).
+- The functional round's hold repair keeps setup above a 10 ps margin on
+  its own estimate, in which a new net gets the wire load of the short
+  routed hold-cell nets. On the second repair its HB4 cells on the egress
+  output paths and in the flit checker came out up to about 200 ps slower
+  once routed (`hold30989` drives 15.2 fF with 0.36 ns of slew), and they
+  carry the worst setup paths at SS (-209.3 ps, and -247.9 ps on the
+  output budget) and most of the slew misses at SS. Not mended: such cells
+  need routed parasitics, or a setup check after the repair routing that
+  can take them out again ([record](runs/shift_view.rst)).
+- Hold after the repair routing: -14.3 ps at FF (45 endpoints) and -4.0 ps
+  at TT on the second repair, against estimates of -7.0 ps (func) and
+  +8.0 ps (shift) at FF before it. The repair routing routes every signal
+  net again, clock nets too; keeping the clock wires
+  (`ECO_ROUTE_KEEP_CLOCK := 1`) left the router at 426,383 violations at
+  70% of its first iteration, so it was stopped and is off.
 - On routed parasitics `core_clk` misses its caps at SS (269.5 to 443.6 ps,
   174.1 ps of skew on the mended RTL's routed database before repair, and
   `rx0_clk` reaches 158.5 ps against 150) although the tree
@@ -217,11 +239,14 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   slower than estimated. The clock root rule on the inner region nets left
   Rect Only violations on M4 and M5 that detailed routing did not clear, so
   it is off ([record](runs/repair_steps.rst)). Nothing in the flow balances
-  the tree on routed parasitics. On the mended RTL's final database the
-  inputs of the leaf buffers `clkbuf_leaf_11` to `clkbuf_leaf_16` of
-  `core_clk_inner` see up to 0.395 ns of slew (limit 0.32 ns), and
-  `clkbuf_leaf_13` takes 183.7 ps at SS; the net that drives them was not
-  examined.
+  the tree on routed parasitics. On the first repair the inputs of the leaf
+  buffers `clkbuf_leaf_11` to `clkbuf_leaf_16` of `core_clk_inner` saw up
+  to 0.395 ns of slew (limit 0.32 ns), at the far end of their driver's
+  22-sink net. The functional round now splits clock nets whose buffer
+  inputs see more than 250 ps (`CLOCK_SPLIT_BUFFER_PS`): on the second
+  repair it split that net and two of the elbow region, and `core_clk`
+  came to 267.7 to 368.6 ps with 101.0 ps of skew at SS (still over 350 and
+  80), `rx0_clk` 160.6 ps.
 - The port registers of `core_clk` stand up to 110.6 ps from their mean
   arrival at SS on the mended RTL's final database (at most 50 ps; 221 of
   627 registers). The functional repair round split 26 clock nets of port
@@ -238,8 +263,8 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   up only on idle flits and SKP cycles. Each overflow costs a replay, not
   data. The `ppm_long` case therefore uses TLPs of at least 4 DW
   ([record](runs/bench_mends.rst)).
-- `make views` ran on the mended RTL's final database in 17 minutes (second
-  build of [this record](runs/mended_build.rst)): an abstract LEF of 300.24
+- `make views` ran on the second repair's final database in 16 minutes
+  ([record](runs/shift_view.rst)): an abstract LEF of 300.24
   by 300.24 um with 1,037 pins, a Liberty model per corner, SPEF, netlist,
   GDS and SDC. The kit's extraction rules hold one process corner, so the
   three SPEF files are one extraction, and the abstract LEF has not been

@@ -54,7 +54,8 @@ whole run:
   0.361 ns), 9 at TT and 3 at FF; one scan input without a port buffer.
   Setup at TT now passes, and the `core_clk_inner` leaf buffers are within
   the slew limit.
-- CLOCKS_STATUS
+- clocks, sdc, constrained and exceptions: not yet reported when this was
+  written (the timing run's last checks take about 1 h 40 min).
 
 The worst setup paths, to `m_axis_tuser[53]` and into
 `u_unpacker/decoded_end_at_q[15]`, run through HB4 hold cells that the
@@ -103,7 +104,7 @@ checks drawn from them. The figures below are marked as such.
 | RTL and equivalence of the final netlist | pass | rtl and equiv pass (190 of 78,894 compare points on 20,000 random cycles) | same runs |
 | scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on the second repair's final database |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of its second repair fail slack and electrical (rows above)CLOCKS_ROW, and `routing` and `record` did not run | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
+| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of its second repair fail slack and electrical (rows above), and `routing` and `record` did not run | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
 
 ## Tools
 

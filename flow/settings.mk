@@ -120,13 +120,10 @@ ECO_HOLD_BUFFER_PCT   := 20
 # 3,597,699 violations at 40% (15 min), so it was stopped; 1 is the setting.
 ECO_ROUTE_ALL         := 1
 ECO_ROUTE_HALO        := 0
-# 1: with ECO_ROUTE_ALL = 1, a clock net that the repair rounds left with its wires keeps
-# them (eco_route.tcl). Routing the clock nets again moved the core_clk sinks of the mended
-# RTL by -30.5 to +17.7 ps between the routed and the final database. With 1, on the second
-# repair of the mended RTL (3,508 clock nets kept), the router's first iteration stood at
-# 426,383 violations at 70% after 28 minutes (45 GB), against 93,092 for the whole first
-# iteration with 0, with markers it could not cost on kept core_clk leaf nets; it was
-# stopped (runs/shift_view.rst), and 0 is the setting.
+# 1: with ECO_ROUTE_ALL = 1, the clock nets that the repair rounds left routed keep their
+# wires (eco_route.tcl). On this block the router then stood at about seven times the
+# violations of 0 at 70% of its first iteration, against the kept clock wires, and was
+# stopped (runs/shift_view.rst); 0 is the setting.
 ECO_ROUTE_KEEP_CLOCK  := 0
 # Steps of the functional round. "skew" (clock_skew.tcl) pads early core_clk register
 # groups to within ECO_SKEW_WINDOW ps of the mean, at most ECO_SKEW_LIMIT delay buffers a

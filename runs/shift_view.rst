@@ -228,3 +228,12 @@ at SS (TT 305.0 and 99.5 ps, FF 274.1 and 101.8 ps; first repair 444.9 and
 skews 28.1 to 56.7 ps, SLVT 28.7%; Gray buses pass at SS, worst 278.5 ps
 and 83.2 ps of skew with the clock arrivals. ``make scan-sim`` passes 16 of
 16 chains, and ``make views`` wrote the hand-off views in 16 minutes.
+
+The timing run ended at 00:51 with "SIGNOFF FAIL ... failed: slack, clocks;
+open: electrical". sdc (27 of 27), constrained (19 of 19) and exceptions
+(3 of 3) pass. clocks failed on one item only: nothing failed under the
+pending row of the ``core_clk`` port register skew, which the first repair
+had missed at 110.6 ps, so the row was removed. Its other misses are the
+clock pin slew at TT, 68.0 ps at 2 of 25,192 pins in both modes (at most
+60), worst at ``u_pool_manager/u_header_queue/entry_data[534]``, under its
+pending row.

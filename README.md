@@ -54,8 +54,10 @@ whole run:
   0.361 ns), 9 at TT and 3 at FF; one scan input without a port buffer.
   Setup at TT now passes, and the `core_clk_inner` leaf buffers are within
   the slew limit.
-- clocks, sdc, constrained and exceptions: not yet reported when this was
-  written (the timing run's last checks take about 1 h 40 min).
+- sdc, constrained and exceptions pass. clocks is open on its pending row:
+  clock pin slew at TT of 68.0 ps at 2 pins (at most 60). The `core_clk`
+  port registers now stand within 50 ps of their mean (110.6 ps on the
+  first repair), so that row is gone.
 
 The worst setup paths, to `m_axis_tuser[53]` and into
 `u_unpacker/decoded_end_at_q[15]`, run through HB4 hold cells that the
@@ -104,7 +106,7 @@ checks drawn from them. The figures below are marked as such.
 | RTL and equivalence of the final netlist | pass | rtl and equiv pass (190 of 78,894 compare points on 20,000 random cycles) | same runs |
 | scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on the second repair's final database |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of its second repair fail slack and electrical (rows above), and `routing` and `record` did not run | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
+| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of its second repair fail slack and leave electrical and clocks open on pending rows (rows above), and `routing` and `record` did not run | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
 
 ## Tools
 
@@ -248,11 +250,6 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   repair it split that net and two of the elbow region, and `core_clk`
   came to 267.7 to 368.6 ps with 101.0 ps of skew at SS (still over 350 and
   80), `rx0_clk` 160.6 ps.
-- The port registers of `core_clk` stand up to 110.6 ps from their mean
-  arrival at SS on the mended RTL's final database (at most 50 ps; 221 of
-  627 registers). The functional repair round split 26 clock nets of port
-  registers more than 35 ps late (`CLOCK_SPLIT_PORT_PS`), which did not
-  bring them within the limit ([record](runs/mended_build.rst)).
 - Global routing repairs setup at SS alone, since repair with both corners
   loaded was too slow on this block, and leaves hold at FF to the repair
   rounds after routing ([record](runs/tree_rework.rst)).

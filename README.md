@@ -30,8 +30,9 @@ the lanes 600 ppm fast passes (`make bench-long`,
 
 The mended RTL's build from synthesis (`make final`, run twice on new
 machines with the same figures, [record](runs/mended_build.rst)) was
-repaired a second time from its routed database (`make final THREADS=14` at
-20aa739, [record](runs/shift_view.rst)): the repair rounds now read copies
+repaired a second time from its routed database (`make final THREADS=14`:
+repair rounds at c131b0a, repair routing from a255b63, whose flow files
+equal 20aa739's, [record](runs/shift_view.rst)): the repair rounds now read copies
 of the kit's sequential views in which a clock gate passes the clock under a
 held scan enable, so that mode shift clocks the gated registers and takes
 the port budgets from the sign-off's reference register; the functional
@@ -54,10 +55,11 @@ whole run:
   0.361 ns), 9 at TT and 3 at FF; one scan input without a port buffer.
   Setup at TT now passes, and the `core_clk_inner` leaf buffers are within
   the slew limit.
-- sdc, constrained and exceptions pass. clocks is open on its pending row:
-  clock pin slew at TT of 68.0 ps at 2 pins (at most 60). The `core_clk`
-  port registers now stand within 50 ps of their mean (110.6 ps on the
-  first repair), so that row is gone.
+- sdc, constrained and exceptions pass. clocks failed on one item: the
+  pending row of the `core_clk` port register skew (110.6 ps on the first
+  repair) had nothing under it, since the port registers now stand within
+  50 ps of their mean, and the row is removed. Its other miss, clock pin
+  slew at TT of 68.0 ps at 2 pins (at most 60), is under its pending row.
 
 The worst setup paths, to `m_axis_tuser[53]` and into
 `u_unpacker/decoded_end_at_q[15]`, run through HB4 hold cells that the

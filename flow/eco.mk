@@ -13,7 +13,7 @@ ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,e
 export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/6_6_opens.odb
+eco: $(FLOW_BUILD)/6_10_close_opens.odb
 
 # The repair rounds read run-time copies of the kit's sequential views in which a clock gate
 # passes the clock while its scan enable is held (icg_liberty.py says why); the earlier
@@ -41,35 +41,74 @@ $(FLOW_BUILD)/6_4_eco_shift.odb: $(OBJECTS)/6_3_eco_func.odb
 	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
 	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="$(ECO_SHIFT_STEPS)" $(OPENROAD) -log $(LOGS)/6_4_eco_shift.log $(FLOW_DIR)/eco.tcl
 
-# Up to three tries: when the router stops with DRT-1231 (a pin without an access point, seen
-# on nets that an ECO did not touch), its error lines go to ECO_ROUTE_RETRY, and the next try
-# routes those nets again too. Any other failure ends the stage.
-ECO_ROUTE_RETRY := $(OBJECTS)/6_5_eco_route_retry.txt
-$(FLOW_BUILD)/6_5_eco_route.odb: $(STAMPS)/eco_route
-	rm -f $(ECO_ROUTE_RETRY)
+# Up to three tries of a repair routing: when the router stops with DRT-1231 (a pin without an
+# access point, seen on nets that an ECO did not touch), its error lines go to the retry file,
+# and the next try routes those nets again too. Any other failure ends the stage.
+# $(call eco_route_tries,INPUT,STAGE,ROUTE_ALL)
+define eco_route_tries
+	rm -f $(OBJECTS)/$(2)_retry.txt
 	for try in 1 2 3; do \
-	  INPUT=$(FLOW_BUILD)/6_4_eco_shift.odb OUTPUT=$@ ECO_ROUTE_RETRY=$(ECO_ROUTE_RETRY) \
-	    $(OPENROAD) -log $(LOGS)/6_5_eco_route_$$try.log $(FLOW_DIR)/eco_route.tcl && exit 0; \
-	  grep -q 'DRT-1231' $(LOGS)/6_5_eco_route_$$try.log || exit 1; \
-	  grep 'DRT-1231' $(LOGS)/6_5_eco_route_$$try.log >> $(ECO_ROUTE_RETRY); \
+	  INPUT=$(1) OUTPUT=$@ ECO_ROUTE_RETRY=$(OBJECTS)/$(2)_retry.txt ROUTE_STAGE=$(2) ECO_ROUTE_ALL=$(3) \
+	    $(OPENROAD) -log $(LOGS)/$(2)_$$try.log $(FLOW_DIR)/eco_route.tcl && exit 0; \
+	  grep -q 'DRT-1231' $(LOGS)/$(2)_$$try.log || exit 1; \
+	  grep 'DRT-1231' $(LOGS)/$(2)_$$try.log >> $(OBJECTS)/$(2)_retry.txt; \
 	done; \
 	exit 1
+endef
+$(FLOW_BUILD)/6_5_eco_route.odb: $(STAMPS)/eco_route
+	$(call eco_route_tries,$(FLOW_BUILD)/6_4_eco_shift.odb,6_5_eco_route,$(ECO_ROUTE_ALL))
 
-# signal nets that the repair routing left without a wire (route_opens.py says why)
+# signal nets that a repair routing left without a wire (route_opens.py says why)
+# $(call route_opens_tries,INPUT,STAGE)
+define route_opens_tries
+	rm -f $(OBJECTS)/$(2)_retry.txt
+	for try in 1 2 3; do \
+	  INPUT=$(1) OUTPUT=$@ THREADS=$(THREADS) OPENS_RETRY=$(OBJECTS)/$(2)_retry.txt ROUTE_STAGE=$(2) \
+	    $(OPENROAD_PY) $(FLOW_DIR)/route_opens.py > $(LOGS)/$(2)_$$try.log 2>&1 && exit 0; \
+	  grep -q 'DRT-1231' $(LOGS)/$(2)_$$try.log || exit 1; \
+	  grep 'DRT-1231' $(LOGS)/$(2)_$$try.log >> $(OBJECTS)/$(2)_retry.txt; \
+	done; \
+	exit 1
+endef
 OPENS_SETTINGS := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER
 OPENS_INPUTS   := $(FLOW_BUILD)/6_5_eco_route.odb $(FLOW_DIR)/route_opens.py
 $(STAMPS)/opens: FORCE | $(FLOW_BUILD)/6_5_eco_route.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(OPENS_SETTINGS),"$(name)=$($(name))") -- $(OPENS_INPUTS)
-OPENS_RETRY := $(OBJECTS)/6_6_opens_retry.txt
 $(FLOW_BUILD)/6_6_opens.odb: $(STAMPS)/opens
-	rm -f $(OPENS_RETRY)
-	for try in 1 2 3; do \
-	  INPUT=$(FLOW_BUILD)/6_5_eco_route.odb OUTPUT=$@ THREADS=$(THREADS) OPENS_RETRY=$(OPENS_RETRY) \
-	    $(OPENROAD_PY) $(FLOW_DIR)/route_opens.py > $(LOGS)/6_6_opens_$$try.log 2>&1 && exit 0; \
-	  grep -q 'DRT-1231' $(LOGS)/6_6_opens_$$try.log || exit 1; \
-	  grep 'DRT-1231' $(LOGS)/6_6_opens_$$try.log >> $(OPENS_RETRY); \
-	done; \
-	exit 1
+	$(call route_opens_tries,$(FLOW_BUILD)/6_5_eco_route.odb,6_6_opens)
+
+# The closing round: the repair rounds' routed result, with its own extraction loaded, so that
+# every net it does not touch is judged on its wires; its steps (ECO_CLOSE_FUNC_STEPS and
+# ECO_CLOSE_SHIFT_STEPS, settings.mk) take back what the repair rounds' estimates got wrong.
+# Then only the nets it changed, and the routed nets whose guides reach their pins, are
+# routed again (CLOSE_ROUTE_ALL).
+CLOSE_SETTINGS := $(ECO_SETTINGS) ECO_CLOSE_FUNC_STEPS ECO_CLOSE_SHIFT_STEPS UNHOLD_CELLS BUFFER_CELL CLOSE_SLEW_MARGIN
+CLOSE_INPUTS   := $(FLOW_BUILD)/6_6_opens.odb $(filter-out $(FLOW_BUILD)/6_2_route.odb,$(ECO_INPUTS)) \
+                  $(FLOW_DIR)/close_steps.tcl
+CLOSE_ROUTE_SETTINGS := $(ECO_ROUTE_SETTINGS) CLOSE_ROUTE_ALL
+CLOSE_ROUTE_INPUTS   := $(FLOW_BUILD)/6_8_close_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl route_fill.tcl)
+CLOSE_OPENS_INPUTS   := $(FLOW_BUILD)/6_9_close_route.odb $(FLOW_DIR)/route_opens.py
+export ECO_CLOSE_FUNC_STEPS ECO_CLOSE_SHIFT_STEPS UNHOLD_CELLS CLOSE_SLEW_MARGIN
+
+$(STAMPS)/close: FORCE | $(FLOW_BUILD)/6_6_opens.odb $(filter $(ICG_LIB_DIR)/%,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS))
+	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(CLOSE_SETTINGS),"$(name)=$($(name))") -- $(CLOSE_INPUTS)
+$(STAMPS)/close_route: FORCE | $(FLOW_BUILD)/6_8_close_shift.odb
+	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(CLOSE_ROUTE_SETTINGS),"$(name)=$($(name))") -- $(CLOSE_ROUTE_INPUTS)
+$(STAMPS)/close_opens: FORCE | $(FLOW_BUILD)/6_9_close_route.odb
+	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(OPENS_SETTINGS),"$(name)=$($(name))") -- $(CLOSE_OPENS_INPUTS)
+
+$(FLOW_BUILD)/6_7_close_func.odb: $(STAMPS)/close
+	INPUT=$(FLOW_BUILD)/6_6_opens.odb OUTPUT=$@ SPEF=$(OBJECTS)/6_7_close_func.spef FAST_CORNER=1 \
+	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  SDC_FILES="$(FUNC_SDC)" ECO_STEPS="$(ECO_CLOSE_FUNC_STEPS)" $(OPENROAD) -log $(LOGS)/6_7_close_func.log $(FLOW_DIR)/eco.tcl
+$(FLOW_BUILD)/6_8_close_shift.odb: $(FLOW_BUILD)/6_7_close_func.odb
+	INPUT=$< OUTPUT=$@ SPEF=$(OBJECTS)/6_8_close_shift.spef FAST_CORNER=1 \
+	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="$(ECO_CLOSE_SHIFT_STEPS)" $(OPENROAD) -log $(LOGS)/6_8_close_shift.log $(FLOW_DIR)/eco.tcl
+$(FLOW_BUILD)/6_9_close_route.odb: $(STAMPS)/close_route
+	$(call eco_route_tries,$(FLOW_BUILD)/6_8_close_shift.odb,6_9_close_route,$(CLOSE_ROUTE_ALL))
+$(FLOW_BUILD)/6_10_close_opens.odb: $(STAMPS)/close_opens
+	$(call route_opens_tries,$(FLOW_BUILD)/6_9_close_route.odb,6_10_close_opens)
 
 # wireload.py fits a hold-buffer net's model on a hand-written SPEF, falls back to every
 # cell-driven net where hold-buffer nets are too few, and must stop on a *CONN line that it

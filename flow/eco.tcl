@@ -1,10 +1,12 @@
 # One repair round on the routed database, in one mode (SDC_FILES), judged at the slow and
-# the fast corner at once. Wires stay where they are except on nets whose pins changed or
+# the fast corner at once. The repair rounds and the closing round (eco.mk) run it with
+# their own steps (ECO_STEPS). Wires stay where they are except on nets whose pins changed or
 # moved; those lose their wires and get new guides, and eco_route.tcl routes them.
 source $::env(FLOW_DIR)/cts_lib.tcl
 source $::env(FLOW_DIR)/clock_skew.tcl
 source $::env(FLOW_DIR)/clock_split.tcl
 source $::env(FLOW_DIR)/hold_mend.tcl
+source $::env(FLOW_DIR)/close_steps.tcl
 
 # Two corners (FAST_CORNER=1 in timing.tcl): hold is repaired where it is tightest (FF)
 # without losing the slow corner.
@@ -37,6 +39,9 @@ exec python3 $::env(FLOW_DIR)/wireload.py $::env(SPEF) $wireload >@ stdout
 read_liberty -corner SS $wireload
 set_wire_load_model -name routed_hold -library eco_wireload
 proc report_round {when} {
+  # cell swaps can leave the timer's worst slack stale (close_steps.tcl), so all arrivals
+  # are found again first
+  sta::arrivals_invalid
   report_corners $when
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
 }
@@ -87,6 +92,19 @@ foreach step $::env(ECO_STEPS) {
     setup {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
         -max_passes $::env(ECO_REPAIR_PASSES)
+    }
+    resize {
+      # as "setup", but every buffer stays: port buffers and the hold cells of the earlier rounds
+      repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN) \
+        -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_REPAIR_PASSES)
+    }
+    unhold {
+      unhold_setup_paths $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(UNHOLD_CELLS)
+    }
+    ports { buffer_bare_inputs [lindex $::env(BUFFER_CELL) 0] }
+    slew {
+      # as "design", with a margin (percent) on the slew and capacitance limits
+      repair_design -slew_margin $::env(CLOSE_SLEW_MARGIN) -cap_margin $::env(CLOSE_SLEW_MARGIN)
     }
     vt {
       # threshold swaps only, so no cell moves and no wire changes (the last gasp would size)

@@ -181,5 +181,5 @@ if {!$::env(ECO_ROUTE_ALL) && $unrouted == 0} {
   check_placement -verbose
   write_db $::env(OUTPUT)
 } else {
-  route_and_fill 6_5_eco_route
+  route_and_fill $::env(ROUTE_STAGE)
 }

@@ -63,7 +63,7 @@ if opens:
     design.evalTclString(f"set_thread_count {os.environ['THREADS']}")
     design.evalTclString(f"set_routing_layers -signal {os.environ['MIN_LAYER']}-{os.environ['MAX_LAYER']} "
                          f"-clock {os.environ['CLOCK_MIN_LAYER']}-{os.environ['MAX_LAYER']}")
-    design.evalTclString(f"detailed_route -output_drc {os.environ['REPORT_DIR']}/6_6_opens_drc.rpt -verbose 1")
+    design.evalTclString(f"detailed_route -output_drc {os.environ['REPORT_DIR']}/{os.environ['ROUTE_STAGE']}_drc.rpt -verbose 1")
     left = [net.getName() for net in opens if net.getWire() is None]
     if left:
         raise SystemExit(f"route opens: still without wires: {' '.join(left)}")

@@ -160,6 +160,17 @@ CLOCK_SPLIT_PORT_PS   := 35
 CLOCK_SPLIT_BUFFER_PS := 250
 ECO_MEND_SETUP_FLOOR  := 120
 MEND_CELLS            := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# The closing round (eco.mk) on the repair rounds' routed result. "ports" buffers input ports
+# that meet logic directly; "unhold" steps the earlier rounds' hold cells on paths that still
+# miss setup down UNHOLD_CELLS (longest delay first) while hold allows; "resize" repairs setup
+# as "setup" does but removes no buffer; "slew" is "design" with CLOSE_SLEW_MARGIN percent
+# of margin on the limits. CLOSE_ROUTE_ALL is ECO_ROUTE_ALL of its routing.
+ECO_CLOSE_FUNC_STEPS  := ports unhold slew resize hold mend
+ECO_CLOSE_SHIFT_STEPS := hold mend
+UNHOLD_CELLS          := HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
+                         BUFx2_ASAP7_75t_R
+CLOSE_ROUTE_ALL       := 0
+CLOSE_SLEW_MARGIN     := 10
 ECO_SKEW_WINDOW       := 30
 ECO_SKEW_LIMIT        := 4
 # The kit's hold buffers, barred everywhere else by *xp*, for hold repair only: at FF a BUFx2

@@ -164,12 +164,15 @@ MEND_CELLS            := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 # that meet logic directly; "unhold" steps the earlier rounds' hold cells on paths that still
 # miss setup down UNHOLD_CELLS (longest delay first) while hold allows; "resize" repairs setup
 # as "setup" does but removes no buffer; "slew" is "design" with CLOSE_SLEW_MARGIN percent
-# of margin on the limits. CLOSE_ROUTE_ALL is ECO_ROUTE_ALL of its routing.
+# of margin on the limits. CLOSE_ROUTE_ALL is ECO_ROUTE_ALL of its routing: with 0, after the
+# closing round of the second repair (2,425 nets without wires, 51,881 routed nets near their
+# pins routed again, 107,874 kept), the router held 35 GB and 29 GB of swap before its first
+# iteration, 35 minutes in, and was stopped (runs/closing_round.rst); 1 is the setting.
 ECO_CLOSE_FUNC_STEPS  := ports unhold slew resize hold mend
 ECO_CLOSE_SHIFT_STEPS := hold mend
 UNHOLD_CELLS          := HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R \
                          BUFx2_ASAP7_75t_R
-CLOSE_ROUTE_ALL       := 0
+CLOSE_ROUTE_ALL       := 1
 CLOSE_SLEW_MARGIN     := 10
 ECO_SKEW_WINDOW       := 30
 ECO_SKEW_LIMIT        := 4

@@ -1,0 +1,117 @@
+Closing round on the second repair's routed result
+==================================================
+
+The second repair's final database (record "Clock gates in the shift view,
+and a second repair of the mended RTL") missed setup in mode ``func`` at SS
+by 209.3 ps (registers) and 247.9 ps (output budget), hold at FF by 14.3 ps
+and the slew limit at 38 pins, and ``scan_in[12]`` had no port buffer. This
+record gives what was read on that database, the closing round that the
+flow now runs after the repair routing (``flow/close_steps.tcl``, steps in
+``ECO_CLOSE_FUNC_STEPS`` and ``ECO_CLOSE_SHIFT_STEPS``), and its run.
+
+What was read
+-------------
+
+OpenROAD sessions on the second repair's ``6_final.odb`` with the sign-off
+run's SPEF at SS and FF (one extraction, read for both corners), the repair
+rounds' sequential views (clock gates pass the clock under a held scan
+enable) and the project's SDC, one session a mode:
+
+=====================  ===========================  ===========================
+figure                 mode func                    mode shift
+=====================  ===========================  ===========================
+setup WNS at SS        -228.0 ps, TNS -26.58 ns     +29.9 ps
+hold WNS at FF         -14.3 ps, TNS -187.5 ps      -14.3 ps
+=====================  ===========================  ===========================
+
+The hold figure equals the sign-off's; the setup figure lies between its
+register (-209.3 ps) and output (-247.9 ps) figures. In mode ``func`` 495
+endpoints miss setup at SS. Their worst paths run through 557 hold cells,
+all ``HB4xp67_ASAP7_75t_R`` of the repair rounds; 7 endpoints have none on
+their worst path (worst -15.3 ps, ``u_unpacker/up_event_data[809]``). The
+worst hold slack through each of the 557 cells' outputs was at least
+96.6 ps in mode ``func`` (``u_flit_checker/hold36197``, from the shift
+round) and at least 39.8 ps in mode ``shift`` (4 cells under 50 ps). So
+none of them was needed at the routed wires: the rounds had placed them on
+wire-load estimates, and some ended on long wires (``hold30989`` drove
+15.2 fF at 0.36 ns of slew and took 0.29 ns at SS).
+
+Probe in the same func session (in memory, nothing written): each such cell
+stepped down ``HB4xp67``, ``HB3xp67``, ``HB2xp67``, ``HB1xp67``,
+``BUFx2`` while its output's worst hold slack stayed at least 8 ps and its
+setup slack under 10 ps. The first pass changed 321 cells and left 49
+endpoints under 0 (worst -79.5 ps, through two more HB4 cells of the shift
+round that the freed paths revealed); with repeated passes 28 more cells
+changed and 8 endpoints stayed under 0 (worst -26.4 ps). The same 349 swaps
+applied in the shift session left its hold as it was (43 endpoints, worst
+-14.3 ps, all scan inputs and one data input), and its setup met.
+
+After the swaps the timer's worst slack read -493.1 ps, an arrival time
+against a required time that had not been updated (a scan input with
++768.4 ps by path search); ``sta::arrivals_invalid`` brought it to the
+path search's figure. The closing round calls it after the swaps, and the
+repair rounds' reports now call it before each report.
+
+Closing round (flow changes of 189ca2f)
+---------------------------------------
+
+``flow/eco.tcl`` runs the round from ``6_6_opens.odb`` with its own
+extraction, as the repair rounds do, and new steps:
+
+- ``ports``: an input port other than a clock or a port held by case
+  analysis that reaches a cell other than a buffer (the kit's BUF or HB
+  cells, which the sign-off counts as port buffers) gets a ``BUFx2`` at the
+  port;
+- ``unhold``: the stepping above, up to ten passes;
+- ``slew``: ``repair_design`` with 10% margin on the slew and capacitance
+  limits;
+- ``resize``: ``repair_timing -setup -skip_buffer_removal``.
+
+Then ``hold`` and ``mend`` as in the repair rounds, and a shift round with
+``hold`` and ``mend``. The routing after it keeps the wires of every net
+whose guides do not reach a pin of a changed net (``CLOSE_ROUTE_ALL := 0``,
+``ECO_ROUTE_ALL = 0`` of ``flow/eco_route.tcl``).
+
+Run
+---
+
+``make build/massif_tlrx/6_final.gds -o build/massif_tlrx/6_6_opens.odb``
+with the flow files of 189ca2f, on the second repair's routed result (the
+``-o`` keeps make from rebuilding the repair rounds and their routing, whose
+stamps the new steps and stage names changed; their files are as they ran).
+Estimates of the round (its extraction on unchanged nets, the wire load
+model on new ones):
+
+=====================================  ====================  ===================
+step (func round, 8 threads)           SS setup, TNS         hold SS / FF
+=====================================  ====================  ===================
+before                                 -228.0 ps, -26.58 ns  +10.3 / -14.3 ps
+ports (``scan_in[12]``)                -228.0 ps             -2.0 / -14.3 ps
+unhold (353 cells, 831 steps)          -15.3 ps, -46.6 ps    same
+slew (24 pins: 8 resized, 18 buffers)  -15.3 ps              same
+resize (1 upsized, 36 swaps, 4 pins)   +10.1 ps              same
+hold (518 hold buffers)                +10.1 ps              +17.4 / +8.0 ps
+mend                                   nothing left          same
+=====================================  ====================  ===================
+
+The round added 579 cells, resized 362 and swapped 30, and left 1,290 nets
+without wires (03:47 to 04:09). The shift round found 4 endpoints under 0
+at FF (worst -11.1 ps) and 65 under its 8 ps margin, inserted 62 hold
+buffers and ended at +8.0 ps (FF), setup in shift +29.9 ps at SS.
+
+Routing of the changed nets (stopped)
+-------------------------------------
+
+The first start of the routing (``CLOSE_ROUTE_ALL := 0``, 14 threads, from
+04:18) found 2,425 signal nets without wires, marked 4,206 squares of 1 um
+round their pins, and took the guides of the 51,881 routed nets that reach
+them; 107,874 nets kept their wires and lost their guides. Pin access took
+3 min 54 s (3.9 GB by the router's count), but 35 minutes in, at the
+router's guide query and before its first iteration, the process held
+36.7 GB with 29.4 GB in swap (70.4 GB at its peak) and ran at half a core
+in page waits, where the repair routing of every net had held 6.4 GB at
+the same point. It was stopped at 04:53, and the stage was started again
+with ``CLOSE_ROUTE_ALL := 1`` (0017baf; that commit's stamps left both
+closing rounds as they were). Routing every net again means that the wires
+of nets the round did not touch change too, so its estimates hold only
+approximately for the final database.

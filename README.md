@@ -143,7 +143,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
 | `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
-| `make eco` | repair on the routed database in each mode at SS and FF, on copies of the kit's sequential views in which a clock gate passes the clock under a held scan enable (clock nets with too much slew at register pins or buffer inputs, or with late port registers, split; electrical limits; setup by threshold swaps, then sizing and buffering in mode func; hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again |
+| `make eco` | repair on the routed database in each mode at SS and FF, on copies of the kit's sequential views in which a clock gate passes the clock under a held scan enable (clock nets with too much slew at register pins or buffer inputs, or with late port registers, split; electrical limits; setup by threshold swaps, then sizing and buffering in mode func; hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again; then a closing round on that routed result with its own extraction (a buffer for an input port that meets logic directly, hold cells on paths that miss setup made shorter where hold allows, slew with a 10% margin, setup without removing buffers, hold in each mode) and routing of every signal net again |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make views` | hand-off views of the final database in `views/` of the build folder: abstract LEF, SPEF and a Liberty timing model at SS, TT and FF, with the netlist, GDS and the func and shift SDC |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
@@ -202,12 +202,17 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   clone enables in the pool manager's queues, whose clock arrives 60 to 90 ps
   ahead of their launching registers. The cause of the difference was not
   found ([record](runs/mended_build.rst)).
-- The repair stage routes every signal net again (`ECO_ROUTE_ALL := 1`, about
-  1 h 25 min). Routing only the changed nets and their neighbours
+- The repair stage and the closing round each route every signal net again
+  (`ECO_ROUTE_ALL := 1`, `CLOSE_ROUTE_ALL := 1`, about 2 h each on 14
+  threads). Routing only the changed nets and their neighbours
   (`ECO_ROUTE_ALL := 0`) was clean in 15 minutes on a 14,349-cell probe block
   ([record](runs/eco_route_probe.rst)) but reached 5,474,536 violations in
   half an iteration on this block, for a cause not found
-  ([record](runs/routed_repair.rst)).
+  ([record](runs/routed_repair.rst)); after the closing round, with 51,881
+  of 159,755 routed nets to route again, the router held 35 GB and 29 GB of
+  swap before its first iteration and was stopped
+  ([record](runs/closing_round.rst)). So the closing round's estimates, made
+  on the wires before, do not hold exactly for the wires after.
 - The shift repair round judges setup in mode shift only. On the first
   repair it put two hold cells on `m_axis_tready` ahead of the egress
   clock-gate enables (func setup -261.8 ps at sign-off). The cause was the
@@ -218,18 +223,21 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   (`flow/icg_liberty.py`), and no `m_axis_tready` path misses any more. The
   stages before them (placement, tree, global routing, and the tree's
   shift hold repair) still read the kit's views, so their shift figures
-  leave the gated registers out. The shift round still judges setup in
-  mode shift only: on the second repair it put `hold36197` on a path that
-  misses func setup at SS ([record](runs/shift_view.rst)).
-- The functional round's hold repair keeps setup above a 10 ps margin on
-  its own estimate, in which a new net gets the wire load of the short
-  routed hold-cell nets. On the second repair its HB4 cells on the egress
-  output paths and in the flit checker came out up to about 200 ps slower
-  once routed (`hold30989` drives 15.2 fF with 0.36 ns of slew), and they
-  carry the worst setup paths at SS (-209.3 ps, and -247.9 ps on the
-  output budget) and most of the slew misses at SS. Not mended: such cells
-  need routed parasitics, or a setup check after the repair routing that
-  can take them out again ([record](runs/shift_view.rst)).
+  leave the gated registers out. The shift rounds still judge setup in
+  mode shift only: on the second repair the shift round put `hold36197` on
+  a path that misses func setup at SS ([record](runs/shift_view.rst)).
+- The repair rounds' hold repair keeps setup above a 10 ps margin on its own
+  estimate, in which a new net gets the wire load of the short routed
+  hold-cell nets. On the second repair its HB4 cells on the egress output
+  paths and in the flit checker came out up to about 200 ps slower once
+  routed (`hold30989` drives 15.2 fF with 0.36 ns of slew); 557 of them sat
+  on the worst paths of the 495 endpoints that missed setup at SS, and the
+  worst hold slack through each was at least 96.6 ps in mode func and
+  39.8 ps in mode shift. The closing round now takes such cells down to
+  shorter ones on the routed wires (353 cells on the second repair), which
+  took its estimate from -228.0 ps to -15.3 ps before setup repair
+  ([record](runs/closing_round.rst)). Its own hold repair (518 and 62 hold
+  buffers) runs on the same kind of estimate for the nets it creates.
 - Hold after the repair routing: -14.3 ps at FF (45 endpoints) and -4.0 ps
   at TT on the second repair, against estimates of -7.0 ps (func) and
   +8.0 ps (shift) at FF before it. The repair routing routes every signal

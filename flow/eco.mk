@@ -32,14 +32,16 @@ $(STAMPS)/eco: FORCE | $(FLOW_BUILD)/6_2_route.odb $(filter $(ICG_LIB_DIR)/%,$(E
 $(STAMPS)/eco_route: FORCE | $(FLOW_BUILD)/6_4_eco_shift.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(ECO_ROUTE_SETTINGS),"$(name)=$($(name))") -- $(ECO_ROUTE_INPUTS)
 
+# one round of eco.tcl: $(call eco_round,INPUT,STAGE,SDC files,steps)
+define eco_round
+	INPUT=$(1) OUTPUT=$@ SPEF=$(OBJECTS)/$(2).spef FAST_CORNER=1 \
+	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  SDC_FILES="$(3)" ECO_STEPS="$(4)" $(OPENROAD) -log $(LOGS)/$(2).log $(FLOW_DIR)/eco.tcl
+endef
 $(OBJECTS)/6_3_eco_func.odb: $(STAMPS)/eco
-	INPUT=$(FLOW_BUILD)/6_2_route.odb OUTPUT=$@ SPEF=$(OBJECTS)/6_3_eco_func.spef FAST_CORNER=1 \
-	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
-	  SDC_FILES="$(FUNC_SDC)" ECO_STEPS="$(ECO_FUNC_STEPS)" $(OPENROAD) -log $(LOGS)/6_3_eco_func.log $(FLOW_DIR)/eco.tcl
+	$(call eco_round,$(FLOW_BUILD)/6_2_route.odb,6_3_eco_func,$(FUNC_SDC),$(ECO_FUNC_STEPS))
 $(FLOW_BUILD)/6_4_eco_shift.odb: $(OBJECTS)/6_3_eco_func.odb
-	INPUT=$< OUTPUT=$@ SPEF=$(OBJECTS)/6_4_eco_shift.spef FAST_CORNER=1 \
-	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
-	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="$(ECO_SHIFT_STEPS)" $(OPENROAD) -log $(LOGS)/6_4_eco_shift.log $(FLOW_DIR)/eco.tcl
+	$(call eco_round,$<,6_4_eco_shift,$(SHIFT_SDC),$(ECO_SHIFT_STEPS))
 
 # Up to three tries of a repair routing: when the router stops with DRT-1231 (a pin without an
 # access point, seen on nets that an ECO did not touch), its error lines go to the retry file,
@@ -98,13 +100,9 @@ $(STAMPS)/close_opens: FORCE | $(FLOW_BUILD)/6_9_close_route.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(OPENS_SETTINGS),"$(name)=$($(name))") -- $(CLOSE_OPENS_INPUTS)
 
 $(FLOW_BUILD)/6_7_close_func.odb: $(STAMPS)/close
-	INPUT=$(FLOW_BUILD)/6_6_opens.odb OUTPUT=$@ SPEF=$(OBJECTS)/6_7_close_func.spef FAST_CORNER=1 \
-	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
-	  SDC_FILES="$(FUNC_SDC)" ECO_STEPS="$(ECO_CLOSE_FUNC_STEPS)" $(OPENROAD) -log $(LOGS)/6_7_close_func.log $(FLOW_DIR)/eco.tcl
+	$(call eco_round,$(FLOW_BUILD)/6_6_opens.odb,6_7_close_func,$(FUNC_SDC),$(ECO_CLOSE_FUNC_STEPS))
 $(FLOW_BUILD)/6_8_close_shift.odb: $(FLOW_BUILD)/6_7_close_func.odb
-	INPUT=$< OUTPUT=$@ SPEF=$(OBJECTS)/6_8_close_shift.spef FAST_CORNER=1 \
-	  SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
-	  SDC_FILES="$(SHIFT_SDC)" ECO_STEPS="$(ECO_CLOSE_SHIFT_STEPS)" $(OPENROAD) -log $(LOGS)/6_8_close_shift.log $(FLOW_DIR)/eco.tcl
+	$(call eco_round,$<,6_8_close_shift,$(SHIFT_SDC),$(ECO_CLOSE_SHIFT_STEPS))
 $(FLOW_BUILD)/6_9_close_route.odb: $(STAMPS)/close_route
 	$(call eco_route_tries,$(FLOW_BUILD)/6_8_close_shift.odb,6_9_close_route,$(CLOSE_ROUTE_ALL))
 $(FLOW_BUILD)/6_10_close_opens.odb: $(STAMPS)/close_opens

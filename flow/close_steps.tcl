@@ -136,3 +136,89 @@ proc buffer_bare_inputs {cell} {
   }
   utl::report "ports: [llength $added] input ports get a buffer: [join $added { }]"
 }
+
+# Threshold twins of a cell, slowest first (R, L, SL), as the block's masters.
+proc close_vt_twins {master} {
+  set base [close_footprint $master]
+  set twins {}
+  foreach tag {R L SL} {
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$tag]
+    if {$twin ne "NULL"} {
+      lappend twins [$twin getName]
+    }
+  }
+  return $twins
+}
+
+# Cells with an output on the data part of the worst path of each endpoint that misses MARGIN
+# at SIDE (max: setup, min: hold), with the endpoint's slack and the output pin; clock gates
+# stay out.
+proc close_path_cells {side margin} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    # the points run from the clock source; the data path starts at the startpoint
+    set start [get_full_name [get_property $path startpoint]]
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    set first [lsearch -exact [lmap pin $pins {get_full_name $pin}] $start]
+    foreach pin [lrange $pins [expr {$first + 1}] end] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+        continue
+      }
+      if {![dict exists $cells $name]} {
+        dict set cells $name [list $slack [get_full_name $pin]]
+      }
+    }
+  }
+  return $cells
+}
+
+# "vt_setup" and "vt_hold": threshold swaps only, so that no cell moves and every wire of the
+# routed database stays. vt_setup takes cells on paths under SETUP_MARGIN of setup one twin
+# faster while the worst hold slack through the cell's output stays at least HOLD_MARGIN;
+# vt_hold takes cells on paths under HOLD_MARGIN of hold one twin slower while the setup
+# slack through its output stays at least SETUP_MARGIN. Up to five passes each, as long as
+# a pass swaps a cell.
+proc vt_swap_paths {side setup_margin hold_margin} {
+  set swaps 0
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set cells [close_path_cells $side [expr {$side eq "max" ? $setup_margin : $hold_margin}]]
+    set before $swaps
+    foreach {name record} [lsort -real -stride 2 -index {1 0} $cells] {
+      set inst [get_cells [string map {[ \[ ] \]} $name]]
+      set out [get_pins [string map {[ \[ ] \]} [lindex $record 1]]]
+      set master [get_property $inst ref_name]
+      set twins [close_vt_twins $master]
+      set at [lsearch -exact $twins $master]
+      set next [expr {$side eq "max" ? $at + 1 : $at - 1}]
+      if {$at < 0 || $next < 0 || $next >= [llength $twins]} {
+        continue
+      }
+      set setup [get_property $out slack_max]
+      set hold [get_property $out slack_min]
+      replace_cell $inst [lindex $twins $next]
+      if {$side eq "max"} {
+        set kept [expr {[get_property $out slack_min] >= $hold_margin && [get_property $out slack_max] > $setup}]
+      } else {
+        set kept [expr {[get_property $out slack_max] >= $setup_margin && [get_property $out slack_min] > $hold}]
+      }
+      if {$kept} {
+        incr swaps
+      } else {
+        replace_cell $inst $master
+      }
+    }
+    utl::report "vt $side, pass $pass: [expr {[llength $cells] / 2}] cells on paths under margin,\
+      [expr {$swaps - $before}] swapped"
+    if {$swaps == $before} {
+      break
+    }
+  }
+  sta::arrivals_invalid
+  utl::report "vt $side: $swaps threshold swaps"
+}

@@ -13,7 +13,7 @@ ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,e
 export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/6_10_close_opens.odb
+eco: $(FLOW_BUILD)/6_13_vt_fill.odb
 
 # The repair rounds read run-time copies of the kit's sequential views in which a clock gate
 # passes the clock while its scan enable is held (icg_liberty.py says why); the earlier
@@ -107,6 +107,24 @@ $(FLOW_BUILD)/6_9_close_route.odb: $(STAMPS)/close_route
 	$(call eco_route_tries,$(FLOW_BUILD)/6_8_close_shift.odb,6_9_close_route,$(CLOSE_ROUTE_ALL))
 $(FLOW_BUILD)/6_10_close_opens.odb: $(STAMPS)/close_opens
 	$(call route_opens_tries,$(FLOW_BUILD)/6_9_close_route.odb,6_10_close_opens)
+
+# Threshold rounds on the closing round's routed result: only threshold twins are swapped, so
+# no cell moves and every wire stays (ECO_VT_FUNC_STEPS, ECO_VT_SHIFT_STEPS); the routing
+# stage then finds no net to route and fills the rows again.
+VT_SETTINGS := $(CLOSE_SETTINGS) ECO_VT_FUNC_STEPS ECO_VT_SHIFT_STEPS
+VT_INPUTS   := $(FLOW_BUILD)/6_10_close_opens.odb $(filter-out $(FLOW_BUILD)/6_6_opens.odb,$(CLOSE_INPUTS))
+VT_FILL_INPUTS := $(FLOW_BUILD)/6_12_vt_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl route_fill.tcl)
+export ECO_VT_FUNC_STEPS ECO_VT_SHIFT_STEPS
+$(STAMPS)/vt: FORCE | $(FLOW_BUILD)/6_10_close_opens.odb $(filter $(ICG_LIB_DIR)/%,$(ECO_SLOW_LIBS) $(ECO_FAST_LIBS))
+	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(VT_SETTINGS),"$(name)=$($(name))") -- $(VT_INPUTS)
+$(STAMPS)/vt_fill: FORCE | $(FLOW_BUILD)/6_12_vt_shift.odb
+	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(ECO_ROUTE_SETTINGS),"$(name)=$($(name))") -- $(VT_FILL_INPUTS)
+$(FLOW_BUILD)/6_11_vt_func.odb: $(STAMPS)/vt
+	$(call eco_round,$(FLOW_BUILD)/6_10_close_opens.odb,6_11_vt_func,$(FUNC_SDC),$(ECO_VT_FUNC_STEPS))
+$(FLOW_BUILD)/6_12_vt_shift.odb: $(FLOW_BUILD)/6_11_vt_func.odb
+	$(call eco_round,$<,6_12_vt_shift,$(SHIFT_SDC),$(ECO_VT_SHIFT_STEPS))
+$(FLOW_BUILD)/6_13_vt_fill.odb: $(STAMPS)/vt_fill
+	$(call eco_route_tries,$(FLOW_BUILD)/6_12_vt_shift.odb,6_13_vt_fill,0)
 
 # wireload.py fits a hold-buffer net's model on a hand-written SPEF, falls back to every
 # cell-driven net where hold-buffer nets are too few, and must stop on a *CONN line that it

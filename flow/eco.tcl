@@ -102,6 +102,8 @@ foreach step $::env(ECO_STEPS) {
       unhold_setup_paths $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(UNHOLD_CELLS)
     }
     ports { buffer_bare_inputs [lindex $::env(BUFFER_CELL) 0] }
+    vt_setup { vt_swap_paths max $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) }
+    vt_hold { vt_swap_paths min $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) }
     slew {
       # as "design", with a margin (percent) on the slew and capacitance limits
       repair_design -slew_margin $::env(CLOSE_SLEW_MARGIN) -cap_margin $::env(CLOSE_SLEW_MARGIN)

@@ -174,6 +174,11 @@ UNHOLD_CELLS          := HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_7
                          BUFx2_ASAP7_75t_R
 CLOSE_ROUTE_ALL       := 1
 CLOSE_SLEW_MARGIN     := 10
+# Threshold rounds after the closing round's routing (eco.mk): "vt_setup" takes cells on paths
+# that miss setup one threshold faster where hold allows, "vt_hold" cells on paths that miss
+# hold one slower where setup allows (close_steps.tcl); the wires stay as routed.
+ECO_VT_FUNC_STEPS     := vt_setup vt_hold
+ECO_VT_SHIFT_STEPS    := vt_hold
 ECO_SKEW_WINDOW       := 30
 ECO_SKEW_LIMIT        := 4
 # The kit's hold buffers, barred everywhere else by *xp*, for hold repair only: at FF a BUFx2

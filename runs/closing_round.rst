@@ -115,3 +115,14 @@ with ``CLOSE_ROUTE_ALL := 1`` (0017baf; that commit's stamps left both
 closing rounds as they were). Routing every net again means that the wires
 of nets the round did not touch change too, so its estimates hold only
 approximately for the final database.
+
+Routing and final database
+--------------------------
+
+The second start (``CLOSE_ROUTE_ALL := 1``) removed the wires of 159,755
+nets and ended clean at 06:36 after 1 h 37 min 46 s of detailed routing on
+14 threads (peak 46.8 GB by the router's count, up to 19 GB in swap):
+violations 92,861, 24,217, 20,263, 1,235, 60, 21, 21, 0; 1,769,265 um of
+wire, 2,260,676 vias, no antenna violation. The opens stage found no net
+without wires. The final stage's own report (the kit's Liberty, SS, func)
+read -6.75 ps of setup and -36.31 ps of hold.

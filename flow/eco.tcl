@@ -78,7 +78,13 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
+# An incremental global route marks the nets of every swapped cell and takes their wires at
+# its end, threshold swaps too (227 nets after 137 swaps on this block). A round of threshold
+# swaps alone therefore runs without it, and every wire stays.
+set thresholds_only [expr {[llength [lsearch -all -inline -not -regexp $::env(ECO_STEPS) {^vt}]] == 0}]
+if {!$thresholds_only} {
+  global_route -start_incremental
+}
 foreach step $::env(ECO_STEPS) {
   switch $step {
     skew {
@@ -182,6 +188,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "eco: $added cells added, $resized resized, $swapped threshold swaps, $rerouted nets to reroute"
-global_route -end_incremental -allow_congestion
+if {!$thresholds_only} {
+  global_route -end_incremental -allow_congestion
+}
 write_db $::env(OUTPUT)
 report_round "after legalization (placement estimates on the changed nets)"

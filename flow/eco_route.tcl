@@ -91,7 +91,9 @@ if {$::env(ECO_ROUTE_ALL)} {
   set hot [dict create]
   set unrouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    # a net of one pin (an unread output) has no wire to route
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
     incr unrouted

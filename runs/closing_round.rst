@@ -126,3 +126,61 @@ violations 92,861, 24,217, 20,263, 1,235, 60, 21, 21, 0; 1,769,265 um of
 wire, 2,260,676 vias, no antenna violation. The opens stage found no net
 without wires. The final stage's own report (the kit's Liberty, SS, func)
 read -6.75 ps of setup and -36.31 ps of hold.
+
+Sign-off of the closing round's final database
+----------------------------------------------
+
+Two partial runs side by side on the tree of 16bbccc (``signoff run --only``,
+timing checks on 10 cores, layout checks on 4; ``routing`` and ``record``
+not run), 06:40 to 07:57:
+
+- layout run, all pass: bench (20 of 20), gatesim, size, equiv, structure,
+  crossings, placement, macros, grid, power (211.9 mW), IR drop (2.15%),
+  LVS and goals; frozen, antenna, rebuilt, levels and faults have nothing
+  to judge.
+- timing run: lock, rtl, drc, parasitics, corners, sdc, constrained and
+  exceptions pass. slack: register setup at every corner, the output budget
+  at TT and hold at SS and TT now pass; the output budget at SS misses by
+  114.2 ps at 107 of 689 outputs (0.948 ns in all), worst
+  ``u_pool_manager/u_egress/tdata_n[204]`` to ``m_axis_tdata[204]`` through
+  ``hold37284`` (an HB4xp67 of the closing round's hold repair) and the
+  repair rounds' ``hold30425`` and ``hold30426``; hold at FF misses by
+  7.2 ps at one endpoint in both modes (``m_axis_tready`` to
+  ``u_pool_manager/u_egress/skid_count[0]``). electrical: every slew,
+  capacitance and port buffer item passes, so its pending rows had nothing
+  under them and were removed. clocks: clock pin slew at TT 68.9 ps at 2
+  pins (pending).
+- ``make clock-report`` with the run's SPEF: ``core_clk`` 268.3 to
+  366.8 ps with 98.4 ps of skew at SS (missed), ``rx0_clk`` 158.9 ps
+  (missed), the other lanes at most 143.5 ps, lane skew at most 55.0 ps,
+  SLVT 28.6%. ``make gray-report``: pass, 278.1 ps worst delay and 86.4 ps
+  skew with the clock arrivals at SS. ``make scan-sim``: 16 of 16 chains.
+
+``make views`` in the same script was stopped: its make, given ``-o`` for
+``6_6_opens.odb`` only, took the closing round's stamps as changed by the
+later commits and rebuilt ``6_7_close_func.odb`` on one thread (07:09 to
+07:24; the kept copy of 04:01 was put back). That rebuild's log repeated
+every figure of the eight-thread run above.
+
+Threshold rounds (d770d14, ad6e0b3)
+-----------------------------------
+
+Setup on the output budget and the one hold miss call for changes that
+keep the routed wires: ``vt_setup`` takes cells on paths under 10 ps of
+setup one threshold faster (R, L, SL twins have the same layout but for
+their implant) where the worst hold slack through them stays at least
+8 ps, and ``vt_hold`` takes cells on paths under 8 ps of hold one slower
+where setup allows. ``make build/massif_tlrx/6_13_vt_fill.odb`` from the
+closing round's routed result, eight threads. The functional round read
+-92.4 ps of setup at SS and +4.9 ps of hold at FF before (its extraction
+and two corners in one session; the sign-off's -114.2 ps and -7.2 ps), made
+136 swaps for setup (+10.3 ps after) and one for hold; the hold endpoint
+stayed at +4.9 ps, since setup through its cells is within 10 ps. The shift
+round swapped nothing (hold +4.9 ps at FF, setup +36.6 ps at SS).
+
+The first try of the fill stage found 227 signal nets without wires after
+the 137 swaps (and counted 392 nets of one pin besides): the round's
+incremental global route had taken the wires of the swapped cells' nets at
+its end. It was stopped, the rounds were run again without the
+incremental global route (ad6e0b3; same swaps), and the fill stage found
+no net to route and filled the rows (161,788 nets kept their wires).

@@ -56,6 +56,9 @@ repair func, mended        repair       -78.6      -4.41     17.8    n/a       n
 sign-off, mended           final        -261.8     -30.19    -15.8   0         0      87,569 core  mended_build.rst
 repair func, c131b0a      repair       -71.0      -4.41     17.8    n/a       n/a    87,569 core  shift_view.rst
 sign-off, 20aa739         final        -209.3     -15.46    met     0         0      87,569 core  shift_view.rst
+closing func, 189ca2f     closing      +10.1      0         17.4    n/a       n/a    87,569 core  closing_round.rst
+sign-off, closing 16bbccc final        -114.2     -0.95     met     0         0      87,569 core  closing_round.rst
+threshold func, d770d14   threshold    +10.3      0         17.4    n/a       n/a    87,569 core  closing_round.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -105,3 +108,9 @@ the clock under a held scan enable, repair setup by sizing too and split
 clock nets with slow buffer inputs. The repair row is the functional round's
 estimate before the repair routing; the sign-off row gives the slack check on
 the final database at 20aa739 (hold at SS met; -14.3 ps at FF).
+The rows "closing" and "threshold" are the closing round and the threshold
+rounds after it (closing_round.rst). Their round rows are the functional
+rounds' estimates (SS; hold at FF +8.0 ps and +4.9 ps); the closing sign-off
+row is the slack check on the closing round's final database, whose worst
+setup is on the output budget (registers met) and whose hold is -7.2 ps at
+FF at one endpoint.

@@ -13,7 +13,7 @@ which sits in the notch of the block's L-shaped outline.
 
 The picture shows the signal wiring of the latest build's final database
 (`make picture ROUTING=1 PICTURE_DB=build/massif_tlrx/6_final.odb PICTURE_PNG=doc/routed.png`
-after the second repair of [this record](runs/shift_view.rst)), one colour for
+after the threshold rounds of [this record](runs/closing_round.rst)), one colour for
 each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 
@@ -30,47 +30,44 @@ the lanes 600 ppm fast passes (`make bench-long`,
 
 The mended RTL's build from synthesis (`make final`, run twice on new
 machines with the same figures, [record](runs/mended_build.rst)) was
-repaired a second time from its routed database (`make final THREADS=14`:
-repair rounds at c131b0a, repair routing from a255b63, whose flow files
-equal 20aa739's, [record](runs/shift_view.rst)): the repair rounds now read copies
-of the kit's sequential views in which a clock gate passes the clock under a
-held scan enable, so that mode shift clocks the gated registers and takes
-the port budgets from the sign-off's reference register; the functional
-round also repairs setup by sizing and buffering and splits clock nets with
-slow buffer inputs. Its sign-off ran in two partial runs on 20aa739
-(`signoff run --only`), since a whole run does not end within a working
-session; `routing` and `record` ran in neither, so there is no verdict of a
-whole run:
+repaired a second time from its routed database (repair rounds at c131b0a, repair
+routing from a255b63, [record](runs/shift_view.rst)), then closed from the
+repaired and routed result ([record](runs/closing_round.rst)):
 
-- pass: lock, bench (20 of 20), size, equiv, rtl, structure, crossings,
-  placement, macros, grid, power, IR drop, DRC, LVS, gatesim (24 of 24),
-  corners, parasitics and goals; frozen, antenna, rebuilt, levels and
-  faults have nothing to judge. coverage and mutants last ran at 1ffb7e5 on
-  the same RTL (100% of lines, 99.7% of branches; 29 of 30 and 20 of 20).
-- fail, each in `signoff/pending` with its figures: setup in func at SS
-  (-209.3 ps, 288 endpoints, against -261.8 ps and 432 on the first repair)
-  and the output budget at SS (-247.9 ps, 249 outputs) and TT (-28.8 ps, 2
-  outputs); hold at TT (-4.0 ps, 5 endpoints) and FF (-14.3 ps, 45, against
-  -25.4 ps and 94), met at SS; slew over 0.32 ns at 38 pins at SS (worst
-  0.361 ns), 9 at TT and 3 at FF; one scan input without a port buffer.
-  Setup at TT now passes, and the `core_clk_inner` leaf buffers are within
-  the slew limit.
-- sdc, constrained and exceptions pass. clocks failed on one item: the
-  pending row of the `core_clk` port register skew (110.6 ps on the first
-  repair) had nothing under it, since the port registers now stand within
-  50 ps of their mean, and the row is removed. Its other miss, clock pin
-  slew at TT of 68.0 ps at 2 pins (at most 60), is under its pending row.
+- a closing round with its own extraction loaded (189ca2f): a port buffer
+  for `scan_in[12]`, the repair rounds' hold cells on paths that missed
+  setup stepped down to shorter cells where hold allowed (353 cells), slew
+  with a margin, setup without buffer removal, hold in each mode; then
+  routing of every signal net again (0017baf), clean;
+- threshold rounds that keep every wire (d770d14, ad6e0b3): 136 cells one
+  threshold faster on paths that missed setup, one slower for hold.
 
-The worst setup paths, to `m_axis_tuser[53]` and into
-`u_unpacker/decoded_end_at_q[15]`, run through HB4 hold cells that the
-functional repair round inserted on its estimate and the routed wires made
-slower (and, on the second, one from the shift round); no path from
-`m_axis_tready` misses any more. The project's own reports on the final
-database: `core_clk` reaches 368.6 ps with 101.0 ps of skew at SS (caps 350
-and 80; 444.9 ps and 176.3 ps on the first repair) and `rx0_clk` 160.6 ps
-(cap 150), both missed and listed in `signoff/pending`; the lane clocks'
-skew stays within 56.7 ps (cap 80) and the Gray buses pass (278.5 ps, 83.2
-ps skew with the clock arrivals at SS).
+Sign-off of the closing round's final database (partial runs at 16bbccc,
+`routing` and `record` not run): everything in the layout run passes
+(bench 20 of 20, gatesim, equiv, LVS, power 211.9 mW, IR drop 2.15%), and
+rtl, DRC, parasitics, corners, sdc, constrained, exceptions and electrical
+pass (no slew, capacitance or port buffer miss). slack misses only on the
+output budget at SS (-114.2 ps at 107 of 689 outputs) and by 7.2 ps of hold
+at FF at one endpoint (`m_axis_tready` to `u_pool_manager/u_egress/skid_count[0]`);
+register setup is met at every corner. clocks misses clock pin slew at TT
+(68.9 ps at 2 pins, limit 60).
+
+Sign-off of the threshold rounds' final database, the build's last
+(partial runs on the tree of ad6e0b3): the output budget at SS improves to
+-10.8 ps; hold at FF is still -7.2 ps at the same endpoint. The layout run
+passes everything but LVS: 25 wires, vias or pins of the database on M2,
+over scan flops that the rounds did not swap, are missing from the GDS; the
+cause was not found, and the closing round's database, which passed LVS,
+differs from it only by the threshold swaps, the filler cells placed again
+and the routing guides cleared. The misses are in `signoff/pending` with
+their figures. No whole sign-off run was made: its routing check alone
+takes about 3.5 hours, longer than was left of the working session.
+
+The project's own reports on both final databases (the rounds change no
+clock net): `core_clk` reaches 366.8 ps with 98.4 ps of skew at SS (caps 350
+and 80) and `rx0_clk` 158.9 ps (cap 150), both missed and listed in
+`signoff/pending`; the lane clocks' skew stays within 55.0 ps (cap 80), and
+the Gray buses pass (278.1 ps, 86.4 ps skew with the clock arrivals at SS).
 
 The SRAM macros have a typical timing view only, which the flow uses at every
 corner. Every setup, hold and slew figure at SS and FF in this file is
@@ -97,18 +94,18 @@ checks drawn from them. The figures below are marked as such.
 | Gray buses after the tree | 600 ps, 150 ps | 297.8 ps, 94.9 ps at SS, skew with the clock arrivals (placement parasitics) | `make gray-report` on the same database, [record](runs/report_checks.rst) |
 | clock insertion and skew at SS, routed mended RTL before repair | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 269.5 to 443.6 ps, skew 174.1 ps (missed); rx0_clk 158.5 ps (missed), other lanes at most 144.8 ps; lane skew 34.5 to 55.3 ps; SLVT 30.0% | `make clock-report` on the routed database with the repair stage's extraction, second build, [record](runs/mended_build.rst) |
 | Gray buses, routed mended RTL before repair | 600 ps, 150 ps | 277.4 ps, 82.6 ps at SS, skew with the clock arrivals | `make gray-report`, same database and extraction |
-| clock insertion and skew, final database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | SS: core_clk 267.7 to 368.6 ps, skew 101.0 ps (missed); rx0_clk 160.6 ps (missed), other lanes at most 144.5 ps; lane skew 28.1 to 56.7 ps over all corners; SLVT 28.7% (first repair: 444.9 ps, 176.3 ps) | `make clock-report` on the second repair's final database with the sign-off's SPEF, [record](runs/shift_view.rst) |
-| Gray buses, final database | 600 ps, 150 ps | SS 278.5 ps, 83.2 ps skew with the clock arrivals | `make gray-report`, same database and SPEF |
-| setup, routed, func | WNS 0 | SS -209.3 ps (288 endpoints, 15.46 ns in all), TT and FF met; output budget at SS -247.9 ps (249 of 689 outputs), TT -28.8 ps (2); estimates (first repair: SS -261.8 ps, 432 endpoints; TT -50.1 ps) | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst) |
-| setup, routed, shift | WNS 0 | met at every corner (SS +29.9 ps) | same runs |
-| hold, routed | 0 | met at SS; TT -4.0 ps (5 endpoints), FF -14.3 ps (45, 0.207 ns in all) in both modes; estimates (first repair: FF -25.4 ps, 94) | same runs |
-| slew, capacitance, port buffers | none over | slew: 38 pins at SS (worst 0.361 ns against 0.32, output buffers and repair hold cells), 9 at TT, 3 at FF; capacitance passes; `scan_in[12]` without a port buffer | same runs |
-| static IR drop at SS | 3% per rail | 2.14% VDD, 1.87% VSS at 211.9 mW | same runs |
-| DRC, LVS | no class beyond a stock block's; pass | DRC passes (3 of 3), router 0 violations; LVS passes | same runs |
-| RTL and equivalence of the final netlist | pass | rtl and equiv pass (190 of 78,894 compare points on 20,000 random cycles) | same runs |
-| scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on the second repair's final database |
+| clock insertion and skew, final database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | SS: core_clk 268.3 to 366.8 ps, skew 98.4 ps (missed); rx0_clk 158.9 ps (missed), other lanes at most 143.5 ps; lane skew 27.7 to 55.0 ps over all corners; SLVT 28.6% | `make clock-report` on the closing and the threshold rounds' final databases with the sign-off's SPEF (the same figures), [record](runs/closing_round.rst) |
+| Gray buses, final database | 600 ps, 150 ps | SS 278.1 ps, 86.4 ps skew with the clock arrivals | `make gray-report`, same databases and SPEF |
+| setup, routed, func | WNS 0 | registers met at every corner; output budget at SS -10.8 ps (closing round: -114.2 ps, 107 of 689 outputs), met at TT and FF; estimates (second repair: registers -209.3 ps, outputs -247.9 ps) | partial sign-off runs on the threshold rounds' final database (tree of ad6e0b3) and the closing round's (16bbccc), [record](runs/closing_round.rst) |
+| setup, routed, shift | WNS 0 | met at every corner (SS +36.6 ps on the closing round's database) | same runs |
+| hold, routed | 0 | met at SS and TT; FF -7.2 ps at 1 endpoint in both modes (`m_axis_tready` to `skid_count[0]`) on both databases; estimates (second repair: FF -14.3 ps, 45) | same runs |
+| slew, capacitance, port buffers | none over | none over on the closing round's database | same runs |
+| static IR drop at SS | 3% per rail | 2.15% at 211.9 mW | same runs, both databases |
+| DRC, LVS | no class beyond a stock block's; pass | closing round's database: DRC passes (3 of 3), router 0 violations, LVS passes; threshold rounds' database: LVS fails (25 M2 shapes of the database missing from the GDS, cause not found) | same runs |
+| RTL and equivalence of the final netlist | pass | rtl and equiv pass (192 of 78,894 compare points on 20,000 random cycles) on the closing round's database; equiv passes on the threshold rounds' | same runs |
+| scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on both final databases |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of its second repair fail slack and leave electrical and clocks open on pending rows (rows above), and `routing` and `record` did not run | partial sign-off runs on the second repair's final database at 20aa739, [record](runs/shift_view.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
+| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of the threshold rounds' final database fail slack and LVS and leave clocks open on pending rows (rows above), and `routing` and `record` did not run | partial sign-off runs, [record](runs/closing_round.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
 
 ## Tools
 
@@ -143,7 +140,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
 | `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
-| `make eco` | repair on the routed database in each mode at SS and FF, on copies of the kit's sequential views in which a clock gate passes the clock under a held scan enable (clock nets with too much slew at register pins or buffer inputs, or with late port registers, split; electrical limits; setup by threshold swaps, then sizing and buffering in mode func; hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again; then a closing round on that routed result with its own extraction (a buffer for an input port that meets logic directly, hold cells on paths that miss setup made shorter where hold allows, slew with a 10% margin, setup without removing buffers, hold in each mode) and routing of every signal net again |
+| `make eco` | repair on the routed database in each mode at SS and FF, on copies of the kit's sequential views in which a clock gate passes the clock under a held scan enable (clock nets with too much slew at register pins or buffer inputs, or with late port registers, split; electrical limits; setup by threshold swaps, then sizing and buffering in mode func; hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again; then a closing round on that routed result with its own extraction (a buffer for an input port that meets logic directly, hold cells on paths that miss setup made shorter where hold allows, slew with a 10% margin, setup without removing buffers, hold in each mode) and routing of every signal net again; then threshold rounds that keep every wire (cells on paths that miss setup one threshold faster where hold allows, on paths that miss hold one slower where setup allows) and the rows filled again |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make views` | hand-off views of the final database in `views/` of the build folder: abstract LEF, SPEF and a Liberty timing model at SS, TT and FF, with the netlist, GDS and the func and shift SDC |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
@@ -238,12 +235,24 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   took its estimate from -228.0 ps to -15.3 ps before setup repair
   ([record](runs/closing_round.rst)). Its own hold repair (518 and 62 hold
   buffers) runs on the same kind of estimate for the nets it creates.
-- Hold after the repair routing: -14.3 ps at FF (45 endpoints) and -4.0 ps
-  at TT on the second repair, against estimates of -7.0 ps (func) and
-  +8.0 ps (shift) at FF before it. The repair routing routes every signal
-  net again, clock nets too; keeping the clock wires
-  (`ECO_ROUTE_KEEP_CLOCK := 1`) left the router at 426,383 violations at
-  70% of its first iteration, so it was stopped and is off.
+- Hold after routing: the closing round estimated +8.0 ps at FF, and
+  after its routing of every net the sign-off read -7.2 ps at one endpoint
+  (`m_axis_tready` to `u_pool_manager/u_egress/skid_count[0]`), where the
+  flow's own two-corner timing reads +4.9 ps; the path's setup is within
+  10 ps as well, so the threshold rounds could not slow it. The difference
+  between the two readings was not examined.
+- The output budget at SS still misses on the threshold rounds' database
+  (-10.8 ps), on egress output paths that still carry two or three hold
+  cells, one of them from the closing round's own hold repair
+  (`hold37284` on `m_axis_tdata[204]`, -114.2 ps before the threshold
+  rounds).
+- LVS of the threshold rounds' final database fails: 25 wires, vias or pins
+  of the database on M2, over scan flops that the rounds did not swap, are
+  missing from its GDS; the closing round's database passed. The cause was
+  not found ([record](runs/closing_round.rst)).
+- A make of a report target (`make views`) with `-o` on an early stage only
+  rebuilds every later stage whose stamp changed; the records name the
+  `-o` options each run used.
 - On routed parasitics `core_clk` misses its caps at SS (269.5 to 443.6 ps,
   174.1 ps of skew on the mended RTL's routed database before repair, and
   `rx0_clk` reaches 158.5 ps against 150) although the tree
@@ -271,8 +280,8 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   up only on idle flits and SKP cycles. Each overflow costs a replay, not
   data. The `ppm_long` case therefore uses TLPs of at least 4 DW
   ([record](runs/bench_mends.rst)).
-- `make views` ran on the second repair's final database in 16 minutes
-  ([record](runs/shift_view.rst)): an abstract LEF of 300.24
+- `make views` ran on the threshold rounds' final database
+  ([record](runs/closing_round.rst)): an abstract LEF of 300.24
   by 300.24 um with 1,037 pins, a Liberty model per corner, SPEF, netlist,
   GDS and SDC. The kit's extraction rules hold one process corner, so the
   three SPEF files are one extraction, and the abstract LEF has not been

@@ -13,7 +13,7 @@ ECO_ROUTE_INPUTS   := $(FLOW_BUILD)/6_4_eco_shift.odb $(addprefix $(FLOW_DIR)/,e
 export $(sort $(ECO_SETTINGS) $(ECO_ROUTE_SETTINGS))
 
 .PHONY: eco
-eco: $(FLOW_BUILD)/6_13_vt_fill.odb
+eco: $(FLOW_BUILD)/6_10_close_opens.odb
 
 # The repair rounds read run-time copies of the kit's sequential views in which a clock gate
 # passes the clock while its scan enable is held (icg_liberty.py says why); the earlier
@@ -110,7 +110,11 @@ $(FLOW_BUILD)/6_10_close_opens.odb: $(STAMPS)/close_opens
 
 # Threshold rounds on the closing round's routed result: only threshold twins are swapped, so
 # no cell moves and every wire stays (ECO_VT_FUNC_STEPS, ECO_VT_SHIFT_STEPS); the routing
-# stage then finds no net to route and fills the rows again.
+# stage then finds no net to route and fills the rows again. They stand outside the build
+# (make build/massif_tlrx/6_13_vt_fill.odb runs them; the final stage reads the closing
+# round's result): on this block their GDS failed DRC and LVS, with 25 shapes of the database
+# on M2 missing from it and 44,110 V1 enclosure markers, for a cause not found
+# (runs/closing_round.rst).
 VT_SETTINGS := $(CLOSE_SETTINGS) ECO_VT_FUNC_STEPS ECO_VT_SHIFT_STEPS
 VT_INPUTS   := $(FLOW_BUILD)/6_10_close_opens.odb $(filter-out $(FLOW_BUILD)/6_6_opens.odb,$(CLOSE_INPUTS))
 VT_FILL_INPUTS := $(FLOW_BUILD)/6_12_vt_shift.odb $(addprefix $(FLOW_DIR)/,eco_route.tcl grid_vias.tcl route_fill.tcl)

@@ -58,7 +58,7 @@ PLACE_INPUTS     := $(FLOW_BUILD)/3_pdn.odb $(sort $(FUNC_SDC) $(SHIFT_SDC)) $(a
 
 GRT_INPUTS       := $(FLOW_BUILD)/5_cts.odb $(sort $(FUNC_SDC)) $(addprefix $(FLOW_DIR)/,global_route.tcl route_layers.tcl cts_lib.tcl timing.tcl layer_rc.tcl)
 DRT_INPUTS       := $(FLOW_BUILD)/6_1_grt.odb $(addprefix $(FLOW_DIR)/,detail_route.tcl route_layers.tcl route_fill.tcl timing.tcl)
-GDS_INPUTS       := $(FLOW_BUILD)/6_13_vt_fill.odb $(addprefix $(FLOW_DIR)/,final.tcl rename_cells.tcl timing.tcl)
+GDS_INPUTS       := $(FLOW_BUILD)/6_10_close_opens.odb $(addprefix $(FLOW_DIR)/,final.tcl rename_cells.tcl timing.tcl)
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(@D) $(OBJECTS) $(REPORTS) $(LOGS)
@@ -74,7 +74,7 @@ $(STAMPS)/grt: FORCE | $(FLOW_BUILD)/5_cts.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(GRT_SETTINGS),"$(name)=$($(name))") -- $(GRT_INPUTS)
 $(STAMPS)/drt: FORCE | $(FLOW_BUILD)/6_1_grt.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(DRT_SETTINGS),"$(name)=$($(name))") -- $(DRT_INPUTS)
-$(STAMPS)/gds: FORCE | $(FLOW_BUILD)/6_13_vt_fill.odb
+$(STAMPS)/gds: FORCE | $(FLOW_BUILD)/6_10_close_opens.odb
 	@python3 $(FLOW_DIR)/stamp.py $@ $(foreach name,$(GDS_SETTINGS),"$(name)=$($(name))") -- $(GDS_INPUTS)
 
 $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth
@@ -124,7 +124,7 @@ $(FLOW_BUILD)/6_2_route.odb: $(STAMPS)/drt
 # the kit's own tools write the stream: a technology file naming these LEFs, then
 # the DEF merged with the cells' layouts
 $(FLOW_BUILD)/6_final.gds: $(STAMPS)/gds
-	INPUT=$(FLOW_BUILD)/6_13_vt_fill.odb OUTPUT=$(FLOW_BUILD)/6_final.odb DEF=$(OBJECTS)/6_final.def \
+	INPUT=$(FLOW_BUILD)/6_10_close_opens.odb OUTPUT=$(FLOW_BUILD)/6_final.odb DEF=$(OBJECTS)/6_final.def \
 	  NETLIST=$(OBJECTS)/6_final.v SDC_FILES="$(FUNC_SDC)" $(OPENROAD) -log $(LOGS)/6_3_final.log $(FLOW_DIR)/final.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(OBJECTS)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(OBJECTS)

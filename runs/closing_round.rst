@@ -184,3 +184,33 @@ incremental global route had taken the wires of the swapped cells' nets at
 its end. It was stopped, the rounds were run again without the
 incremental global route (ad6e0b3; same swaps), and the fill stage found
 no net to route and filled the rows (161,788 nets kept their wires).
+
+Sign-off of the threshold rounds' database, and why they are out
+-----------------------------------------------------------------
+
+``make build/massif_tlrx/6_final.gds`` from ``6_13_vt_fill.odb``, then the
+same two partial runs on the tree of ad6e0b3 (08:03 to 08:46; the timing
+run was stopped before its clocks, sdc, constrained and exceptions
+checks):
+
+- slack: the output budget at SS -10.8 ps at 82 of 689 outputs (0.434 ns in
+  all), worst ``tdata_n[156]`` to ``m_axis_tdata[156]``; hold at FF -7.2 ps
+  at the same endpoint as before; everything else met. electrical, rtl,
+  parasitics and corners pass.
+- drc fails: 25 wires, vias or pins of the database on M2 missing from the
+  GDS (first at 200.634 29.817 um, over ``u_unpacker/scanned_data_q[137]``,
+  a scan flop that no round swapped), and markers that stock blocks do not
+  have: V1.M2.EN.2 44,110, M3.S.6 5,758, M2.S.6 1,434, V1.S.3 33, M4.S.2 4,
+  M2.S.2 1. The layout run passes everything but LVS, which fails on the
+  same 25 shapes.
+- clock and Gray reports equal the closing round's to the last digit;
+  scan shift passes 16 of 16.
+
+The database differs from the closing round's by the 137 threshold swaps,
+the filler cells removed and placed again without a detailed routing after
+them, and the routing guides cleared; its file is 581 MB against 696 MB
+and its GDS 355 MB against 381 MB. Which of these loses the shapes was not
+found. The final stage reads the closing round's result again, and the
+threshold stages stay in ``flow/eco.mk`` outside the build (their target
+is ``build/massif_tlrx/6_13_vt_fill.odb``); their scripts are in the tree
+at this record's commit.

@@ -59,6 +59,7 @@ sign-off, 20aa739         final        -209.3     -15.46    met     0         0 
 closing func, 189ca2f     closing      +10.1      0         17.4    n/a       n/a    87,569 core  closing_round.rst
 sign-off, closing 16bbccc final        -114.2     -0.95     met     0         0      87,569 core  closing_round.rst
 threshold func, d770d14   threshold    +10.3      0         17.4    n/a       n/a    87,569 core  closing_round.rst
+sign-off, threshold       final        -10.8      -0.43     met     0         51.3k  87,569 core  closing_round.rst
 =========================  ===========  =========  ========  ======  ========  =====  ===========  ======================================
 
 Other records: synthesis.rst (cells by unit), tlp_slots.rst (the choice of
@@ -113,4 +114,6 @@ rounds after it (closing_round.rst). Their round rows are the functional
 rounds' estimates (SS; hold at FF +8.0 ps and +4.9 ps); the closing sign-off
 row is the slack check on the closing round's final database, whose worst
 setup is on the output budget (registers met) and whose hold is -7.2 ps at
-FF at one endpoint.
+FF at one endpoint. The threshold sign-off row (tree of ad6e0b3) counts in
+its DRC column the deck's markers of classes that stock blocks do not have;
+that database is outside the build.

@@ -13,7 +13,7 @@ which sits in the notch of the block's L-shaped outline.
 
 The picture shows the signal wiring of the latest build's final database
 (`make picture ROUTING=1 PICTURE_DB=build/massif_tlrx/6_final.odb PICTURE_PNG=doc/routed.png`
-after the threshold rounds of [this record](runs/closing_round.rst)), one colour for
+after the closing round of [this record](runs/closing_round.rst)), one colour for
 each of M2 to M7, with the lane receiver fences in blue and the transmit
 block's notch hatched. [doc/layout.png](doc/layout.png) shows the placed cells.
 
@@ -39,32 +39,28 @@ repaired and routed result ([record](runs/closing_round.rst)):
   setup stepped down to shorter cells where hold allowed (353 cells), slew
   with a margin, setup without buffer removal, hold in each mode; then
   routing of every signal net again (0017baf), clean;
-- threshold rounds that keep every wire (d770d14, ad6e0b3): 136 cells one
-  threshold faster on paths that missed setup, one slower for hold.
+- threshold rounds that keep every wire (d770d14, ad6e0b3) were tried
+  after it and stand outside the build: their
+  database took the output budget at SS to -10.8 ps (82 outputs), but its
+  GDS failed DRC and LVS (25 shapes of the database on M2 missing from it,
+  44,110 V1 enclosure markers and others that stock blocks do not have),
+  for a cause not found.
 
-Sign-off of the closing round's final database (partial runs at 16bbccc,
-`routing` and `record` not run): everything in the layout run passes
-(bench 20 of 20, gatesim, equiv, LVS, power 211.9 mW, IR drop 2.15%), and
-rtl, DRC, parasitics, corners, sdc, constrained, exceptions and electrical
-pass (no slew, capacitance or port buffer miss). slack misses only on the
-output budget at SS (-114.2 ps at 107 of 689 outputs) and by 7.2 ps of hold
-at FF at one endpoint (`m_axis_tready` to `u_pool_manager/u_egress/skid_count[0]`);
-register setup is met at every corner. clocks misses clock pin slew at TT
-(68.9 ps at 2 pins, limit 60).
+Sign-off of the closing round's final database, the build's final
+(partial runs at 16bbccc, `routing` and `record` not run): everything in the
+layout run passes (bench 20 of 20, gatesim, equiv, LVS, power 211.9 mW, IR
+drop 2.15%), and rtl, DRC, parasitics, corners, sdc, constrained,
+exceptions and electrical pass (no slew, capacitance or port buffer miss).
+slack misses only on the output budget at SS (-114.2 ps at 107 of 689
+outputs) and by 7.2 ps of hold at FF at one endpoint (`m_axis_tready` to
+`u_pool_manager/u_egress/skid_count[0]`); register setup is met at every
+corner. clocks misses clock pin slew at TT (68.9 ps at 2 pins, limit 60).
+The misses are in `signoff/pending` with their figures. No whole sign-off
+run was made: its routing check alone takes about 3.5 hours, longer than
+was left of the working session.
 
-Sign-off of the threshold rounds' final database, the build's last
-(partial runs on the tree of ad6e0b3): the output budget at SS improves to
--10.8 ps; hold at FF is still -7.2 ps at the same endpoint. The layout run
-passes everything but LVS: 25 wires, vias or pins of the database on M2,
-over scan flops that the rounds did not swap, are missing from the GDS; the
-cause was not found, and the closing round's database, which passed LVS,
-differs from it only by the threshold swaps, the filler cells placed again
-and the routing guides cleared. The misses are in `signoff/pending` with
-their figures. No whole sign-off run was made: its routing check alone
-takes about 3.5 hours, longer than was left of the working session.
-
-The project's own reports on both final databases (the rounds change no
-clock net): `core_clk` reaches 366.8 ps with 98.4 ps of skew at SS (caps 350
+The project's own reports on the closing round's final database (the
+threshold rounds' gave the same clock figures): `core_clk` reaches 366.8 ps with 98.4 ps of skew at SS (caps 350
 and 80) and `rx0_clk` 158.9 ps (cap 150), both missed and listed in
 `signoff/pending`; the lane clocks' skew stays within 55.0 ps (cap 80), and
 the Gray buses pass (278.1 ps, 86.4 ps skew with the clock arrivals at SS).
@@ -94,18 +90,18 @@ checks drawn from them. The figures below are marked as such.
 | Gray buses after the tree | 600 ps, 150 ps | 297.8 ps, 94.9 ps at SS, skew with the clock arrivals (placement parasitics) | `make gray-report` on the same database, [record](runs/report_checks.rst) |
 | clock insertion and skew at SS, routed mended RTL before repair | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | core_clk 269.5 to 443.6 ps, skew 174.1 ps (missed); rx0_clk 158.5 ps (missed), other lanes at most 144.8 ps; lane skew 34.5 to 55.3 ps; SLVT 30.0% | `make clock-report` on the routed database with the repair stage's extraction, second build, [record](runs/mended_build.rst) |
 | Gray buses, routed mended RTL before repair | 600 ps, 150 ps | 277.4 ps, 82.6 ps at SS, skew with the clock arrivals | `make gray-report`, same database and extraction |
-| clock insertion and skew, final database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | SS: core_clk 268.3 to 366.8 ps, skew 98.4 ps (missed); rx0_clk 158.9 ps (missed), other lanes at most 143.5 ps; lane skew 27.7 to 55.0 ps over all corners; SLVT 28.6% | `make clock-report` on the closing and the threshold rounds' final databases with the sign-off's SPEF (the same figures), [record](runs/closing_round.rst) |
+| clock insertion and skew, final database | 350 ps and 80 ps core_clk, 150 ps and 80 ps lanes | SS: core_clk 268.3 to 366.8 ps, skew 98.4 ps (missed); rx0_clk 158.9 ps (missed), other lanes at most 143.5 ps; lane skew 27.7 to 55.0 ps over all corners; SLVT 28.6% | `make clock-report` on the closing round's final database with the sign-off's SPEF, [record](runs/closing_round.rst) |
 | Gray buses, final database | 600 ps, 150 ps | SS 278.1 ps, 86.4 ps skew with the clock arrivals | `make gray-report`, same databases and SPEF |
-| setup, routed, func | WNS 0 | registers met at every corner; output budget at SS -10.8 ps (closing round: -114.2 ps, 107 of 689 outputs), met at TT and FF; estimates (second repair: registers -209.3 ps, outputs -247.9 ps) | partial sign-off runs on the threshold rounds' final database (tree of ad6e0b3) and the closing round's (16bbccc), [record](runs/closing_round.rst) |
+| setup, routed, func | WNS 0 | registers met at every corner; output budget at SS -114.2 ps (107 of 689 outputs, 0.948 ns in all), met at TT and FF; estimates (second repair: registers -209.3 ps, outputs -247.9 ps; threshold rounds, outside the build: outputs -10.8 ps, 82) | partial sign-off runs on the closing round's final database at 16bbccc, [record](runs/closing_round.rst) |
 | setup, routed, shift | WNS 0 | met at every corner (SS +36.6 ps on the closing round's database) | same runs |
-| hold, routed | 0 | met at SS and TT; FF -7.2 ps at 1 endpoint in both modes (`m_axis_tready` to `skid_count[0]`) on both databases; estimates (second repair: FF -14.3 ps, 45) | same runs |
+| hold, routed | 0 | met at SS and TT; FF -7.2 ps at 1 endpoint in both modes (`m_axis_tready` to `skid_count[0]`); estimates (second repair: FF -14.3 ps, 45) | same runs |
 | slew, capacitance, port buffers | none over | none over on the closing round's database | same runs |
-| static IR drop at SS | 3% per rail | 2.15% at 211.9 mW | same runs, both databases |
-| DRC, LVS | no class beyond a stock block's; pass | closing round's database: DRC passes (3 of 3), router 0 violations, LVS passes; threshold rounds' database: LVS fails (25 M2 shapes of the database missing from the GDS, cause not found) | same runs |
-| RTL and equivalence of the final netlist | pass | rtl and equiv pass (192 of 78,894 compare points on 20,000 random cycles) on the closing round's database; equiv passes on the threshold rounds' | same runs |
-| scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on both final databases |
+| static IR drop at SS | 3% per rail | 2.15% at 211.9 mW | same runs |
+| DRC, LVS | no class beyond a stock block's; pass | DRC passes (3 of 3), router 0 violations, LVS passes (the threshold rounds' database, outside the build, failed both) | same runs |
+| RTL and equivalence of the final netlist | pass | rtl and equiv pass (192 of 78,894 compare points on 20,000 random cycles) | same runs |
+| scan shift through every chain | all pass | 16 of 16 (4,286 shift cycles, longest chain 2,111 flops) | `make scan-sim` on the closing round's final database |
 | signal layers | M1 to M7 | M2 to M7 | `flow/settings.mk` |
-| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of the threshold rounds' final database fail slack and LVS and leave clocks open on pending rows (rows above), and `routing` and `record` did not run | partial sign-off runs, [record](runs/closing_round.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
+| sign-off | SIGNOFF PASS | no whole run of the mended RTL; the partial runs of the closing round's final database fail slack and leave clocks open on pending rows (rows above), and `routing` and `record` did not run | partial sign-off runs at 16bbccc, [record](runs/closing_round.rst); the last whole run, of the frozen RTL, gave SIGNOFF FAIL ([record](runs/freeze_signoff.rst)) |
 
 ## Tools
 
@@ -140,7 +136,7 @@ The test command is `bash .ci/run`, which runs `make ci`:
 | `make feeds` | writes the chip's feed points on the M9 straps for the sign-off's IR analysis |
 | `make cts` | clock trees: core_clk trunk and regions, lane trees in their fences, SRAM clock buffers, setup repair at SS, hold repair at SS and FF in both modes |
 | `make grt`, `make route` | output port buffers and global routing with its repair, then fillers and detailed routing |
-| `make eco` | repair on the routed database in each mode at SS and FF, on copies of the kit's sequential views in which a clock gate passes the clock under a held scan enable (clock nets with too much slew at register pins or buffer inputs, or with late port registers, split; electrical limits; setup by threshold swaps, then sizing and buffering in mode func; hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again; then a closing round on that routed result with its own extraction (a buffer for an input port that meets logic directly, hold cells on paths that miss setup made shorter where hold allows, slew with a 10% margin, setup without removing buffers, hold in each mode) and routing of every signal net again; then threshold rounds that keep every wire (cells on paths that miss setup one threshold faster where hold allows, on paths that miss hold one slower where setup allows) and the rows filled again |
+| `make eco` | repair on the routed database in each mode at SS and FF, on copies of the kit's sequential views in which a clock gate passes the clock under a held scan enable (clock nets with too much slew at register pins or buffer inputs, or with late port registers, split; electrical limits; setup by threshold swaps, then sizing and buffering in mode func; hold, then a hold buffer ahead of each pin that hold repair left), with a wire load model fitted to the routed hold-buffer nets for the nets it creates; grid via clean-up, guides for any signal net left without them, and routing of every signal net again; then a closing round on that routed result with its own extraction (a buffer for an input port that meets logic directly, hold cells on paths that miss setup made shorter where hold allows, slew with a 10% margin, setup without removing buffers, hold in each mode) and routing of every signal net again |
 | `make final` | final database, DEF and GDS of the repaired database |
 | `make views` | hand-off views of the final database in `views/` of the build folder: abstract LEF, SPEF and a Liberty timing model at SS, TT and FF, with the netlist, GDS and the func and shift SDC |
 | `make clock-report` | insertion and skew of every clock at SS, TT and FF, and the SLVT share |
@@ -241,15 +237,16 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   flow's own two-corner timing reads +4.9 ps; the path's setup is within
   10 ps as well, so the threshold rounds could not slow it. The difference
   between the two readings was not examined.
-- The output budget at SS still misses on the threshold rounds' database
-  (-10.8 ps), on egress output paths that still carry two or three hold
-  cells, one of them from the closing round's own hold repair
-  (`hold37284` on `m_axis_tdata[204]`, -114.2 ps before the threshold
-  rounds).
-- LVS of the threshold rounds' final database fails: 25 wires, vias or pins
-  of the database on M2, over scan flops that the rounds did not swap, are
-  missing from its GDS; the closing round's database passed. The cause was
-  not found ([record](runs/closing_round.rst)).
+- The output budget at SS misses by 114.2 ps at 107 outputs on egress output
+  paths that still carry two or three hold cells, one of them from the
+  closing round's own hold repair (`hold37284` on `m_axis_tdata[204]`),
+  placed on its estimate before the routing of every net. Threshold swaps
+  that keep the wires took it to -10.8 ps, but the GDS of that database
+  failed DRC and LVS: 25 wires, vias or pins of the database on M2, over
+  scan flops that the rounds did not swap, were missing from it, with
+  44,110 V1 enclosure and 7,200 corner-spacing markers. The cause was not
+  found, and the threshold rounds stand outside the build
+  ([record](runs/closing_round.rst)).
 - A make of a report target (`make views`) with `-o` on an early stage only
   rebuilds every later stage whose stamp changed; the records name the
   `-o` options each run used.
@@ -280,7 +277,7 @@ Flat timing across a hierarchy does not apply, since the block is flat.
   up only on idle flits and SKP cycles. Each overflow costs a replay, not
   data. The `ppm_long` case therefore uses TLPs of at least 4 DW
   ([record](runs/bench_mends.rst)).
-- `make views` ran on the threshold rounds' final database
+- `make views` ran on the closing round's final database
   ([record](runs/closing_round.rst)): an abstract LEF of 300.24
   by 300.24 um with 1,037 pins, a Liberty model per corner, SPEF, netlist,
   GDS and SDC. The kit's extraction rules hold one process corner, so the

@@ -214,3 +214,11 @@ found. The final stage reads the closing round's result again, and the
 threshold stages stay in ``flow/eco.mk`` outside the build (their target
 is ``build/massif_tlrx/6_13_vt_fill.odb``); their scripts are in the tree
 at this record's commit.
+
+The final stage then ran again from the closing round's result (08:45 to
+08:49, 593c5d3's flow); its GDS has the size of the one that passed
+(381,003,362 bytes). ``make views`` on it took 15 minutes (abstract LEF of
+300.24 by 300.24 um, SPEF, a Liberty model per corner, netlist, GDS, SDC).
+A CI rehearsal on a clean clone of 8615ceb with an empty HOME passed in
+20 min 16 s; the later commits change the final stage's input, records and
+pending rows only.
